@@ -26,6 +26,7 @@ if {$violations} {
 write_checkpoint 5_5_route
 
 # Extraction drops the router's patches, so it comes after the checkpoint.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $out/5_5_route.spef
 source flow/reports.tcl
 write_stage_reports route

@@ -479,11 +479,8 @@ write_def $out/6_final.def
 write_verilog -remove_cells $fill_masters $out/6_final.v
 
 # Extraction drops the router's patches, so it comes after the database and the DEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-if {![file exists $out/6_final.spef]} {
-  error "no parasitics were extracted"
-}
+source flow/extract.tcl
+extract_routed $out/6_final.spef
 read_spef $out/6_final.spef
 timing_summary "after ECO"
 write_stage_reports eco

@@ -3,6 +3,6 @@
 # the ECO then routes again.
 
 source flow/load.tcl
+source flow/extract.tcl
 read_db $::env(ECO_IN)/6_final.odb
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_start.spef
+extract_routed $out/eco_start.spef

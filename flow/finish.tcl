@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-load_checkpoint 5_5_route
+load_checkpoint 5_6_repair
 set_propagated_clock [all_clocks]
 
 filler_placement $fill_masters
@@ -18,11 +18,8 @@ write_def $out/6_final.def
 write_verilog -remove_cells $fill_masters $out/6_final.v
 
 # Extraction drops the router's patches, so it comes after the database and the DEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-if {![file exists $out/6_final.spef]} {
-  error "no parasitics were extracted"
-}
+source flow/extract.tcl
+extract_routed $out/6_final.spef
 source flow/reports.tcl
 write_stage_reports final
 
