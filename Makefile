@@ -145,10 +145,11 @@ runs/%_placed.png: build/%/5_2_place.odb flow/image.tcl
 # a change in the RTL, the settings or any stage's script redoes the stages after it. The
 # clock network is reported at the typical corner too, where ASAP7's clock-pin slew is judged.
 define route_rules
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-repair $(1)-final $(1)-views
 $(1)-cts: build/$(1)/5_3_cts.odb
 $(1)-grt: build/$(1)/5_4_grt.odb
 $(1)-route: build/$(1)/5_5_route.odb
+$(1)-repair: build/$(1)/5_6_repair.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-views: build/$(1)/views/$(1).lef
 
@@ -163,14 +164,19 @@ build/$(1)/grt.hash: FORCE build/$(1)/cts.hash flow/grt.tcl
 build/$(1)/5_4_grt.odb: build/$(1)/grt.hash | build/$(1)/5_3_cts.odb
 	@$$(call openroad_command,$(1),grt,flow/grt.tcl,QT_QPA_PLATFORM=offscreen)
 
-build/$(1)/route.hash: FORCE build/$(1)/grt.hash flow/drt.tcl
+build/$(1)/route.hash: FORCE build/$(1)/grt.hash flow/drt.tcl flow/extract.tcl
 	$$(stamp)
 build/$(1)/5_5_route.odb: build/$(1)/route.hash | build/$(1)/5_4_grt.odb
 	$$(call openroad_stage,$(1),route,flow/drt.tcl)
 
-build/$(1)/final.hash: FORCE build/$(1)/route.hash flow/finish.tcl flow/stream.py
+build/$(1)/repair.hash: FORCE build/$(1)/route.hash flow/route_repair.tcl flow/extract.tcl flow/extract_checkpoint.tcl
 	$$(stamp)
-build/$(1)/6_final.odb: build/$(1)/final.hash | build/$(1)/5_5_route.odb
+build/$(1)/5_6_repair.odb: build/$(1)/repair.hash | build/$(1)/5_5_route.odb
+	$$(call openroad_stage,$(1),repair,flow/route_repair.tcl)
+
+build/$(1)/final.hash: FORCE build/$(1)/repair.hash flow/finish.tcl flow/extract.tcl flow/stream.py
+	$$(stamp)
+build/$(1)/6_final.odb: build/$(1)/final.hash | build/$(1)/5_6_repair.odb
 	$$(call openroad_stage,$(1),final,flow/finish.tcl)
 	@$$(foreach corner,typical slow fast,$$(call openroad_command,$(1),final_clock_$$(corner),flow/clock_report.tcl,CORNERS=$$(corner) CHECKPOINT=6_final PARASITICS=spef)$$(newline))
 

@@ -79,6 +79,16 @@ set route_threads 8
 set route_end_iteration 3
 set route_violations_allowed 1
 
+# Repair on the routed database. Hold at FF missed by 8.6 ps at sign-off on scan links that
+# hold repair had judged from the placement estimate (run signoff_first_pass). The routed
+# extraction, with the kit's via resistances, reads what sign-off read (-88.6 ps setup at SS),
+# so the margin only covers the 4 to 6 ps by which hold inside a block reads worse in flat
+# timing. A margin of 15 ps took 4,411 buffers. Setup is repaired by Vt and size first, so
+# that most changes keep their wires. The router then goes on until no marker is left.
+set route_repair_setup_moves vt_swap,sizeup,swap,clone,split
+set route_repair_hold_margin 6
+set route_repair_iterations 30
+
 # Fill, one set for each threshold voltage, since the placer fills each gap with fillers of
 # its neighbours' implant. Plain fillers only, because decap cells added after routing can
 # break spacing to the wires above them.
