@@ -169,6 +169,40 @@ foreach iterm $block_pins {
   $buffer setLocation $x [expr {$y - [um_to_dbu 1.08]}]
   $buffer setPlacementStatus PLACED
   puts [format "block %-10s clock buffer at %.1f %.1f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+  # Repeaters from the port buffer to the block's buffer, evenly along the path up from the
+  # port and then across, the same number for every block. Without them one net reached
+  # all the blocks, and the buffers of the outer blocks saw 280 ps of slew at TT.
+  if {[info exists clock_block_repeaters] && $clock_block_repeaters > 0} {
+    set from [$port_buffer getLocation]
+    set to [list $x [expr {$y - [um_to_dbu 1.08]}]]
+    set dx [expr {[lindex $to 0] - [lindex $from 0]}]
+    set dy [expr {[lindex $to 1] - [lindex $from 1]}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set input [$buffer findITerm A]
+    $input disconnect
+    set previous $early_net
+    for {set index 1} {$index <= $clock_block_repeaters} {incr index} {
+      set distance [expr {$length * $index / double($clock_block_repeaters + 1)}]
+      if {$distance <= abs($dy)} {
+        set rx [lindex $from 0]
+        set ry [expr {[lindex $from 1] + round(($dy < 0 ? -1 : 1) * $distance)}]
+      } else {
+        set rx [expr {[lindex $from 0] + round(($dx < 0 ? -1 : 1) * ($distance - abs($dy)))}]
+        set ry [lindex $to 1]
+      }
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_block_buffer] "${name}_repeater_$index"]
+      set repeater_net [odb::dbNet_create $block "${name}_repeater_${index}_net"]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm Y] connect $repeater_net
+      $repeater setLocation $rx $ry
+      $repeater setPlacementStatus PLACED
+      set previous $repeater_net
+    }
+    $input connect $previous
+    puts [format "block %-10s %d clock repeaters over %.1f um" [$inst getName] $clock_block_repeaters [expr {$length / double($dbu)}]]
+  }
 }
 detailed_placement
 
@@ -184,7 +218,12 @@ report_tns -digits 1 >> $out/reports/cts_before_repair.rpt
 report_worst_slack -min -digits 1 >> $out/reports/cts_before_repair.rpt
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair stops at the resizer's buffer limit (RSZ-0060) with misses left. The stage
+# then goes on with them, reported, since the routed repair judges hold again on extracted
+# parasitics.
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "WARNING: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Registers that the level keeps beside their ports
+if {[info exists port_registers]} {
+  source flow/port_registers.tcl
+  place_port_registers $port_registers
+}
+
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs
 repair_design

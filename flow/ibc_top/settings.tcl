@@ -73,6 +73,12 @@ set bump_origin 25.0
 
 # Placement
 set place_density 0.62
+# The shared buses' per-pipe ready and valid flops read the pipe-select bits at the north
+# pins and the intake buffers' state in the strip in one cycle. Left to the timing-driven
+# placer, they went to the strip and missed by 216 ps on the pins' side (run
+# top_placement_bus_registers), so they and their own decode are put beside the pins.
+set port_registers {u_intake.u_cmd_register.in_ready* u_intake.u_cmd_register.held_valid*
+  u_intake.u_pf_register.in_ready* u_intake.u_pf_register.held_valid*}
 # Both resets have set_max_delay bounds and no input delay.
 set async_inputs {rst_n hresetn}
 # The placed top's congestion is read after a few of the router's extra iterations.
@@ -91,13 +97,21 @@ set clock_macro_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_size 12
 set clock_cluster_diameter 30
 # The pipes leave the tree too. Each takes one BUFx12 from the port buffer's net, and the
-# register tree hangs from a chain of ten BUFx12 (about 21 ps each at SS), so that the strip's
-# registers are clocked about as late as the pipes' own registers, which sit 522 to 582 ps
-# behind the pipe's clock pin at SS (the pipe's Liberty view).
+# register tree hangs from a chain of BUFx12 (about 21 ps each at SS), so that the strip's
+# registers are clocked about as late as the pipes' own registers. Both levels' port budgets
+# count from their registers' mean arrival, which is about 390 ps behind the pipe's clock pin
+# at SS in the routed pipe (run signoff_first_pass). Ten stages, set from the output
+# registers' clock-to-output in the early views, put the strip's registers at 725 ps on
+# average against the pipes' 550 to 600 on the routed pipe's views, and the residuals into
+# the pipes missed setup by 135 ps after the tree (run top_second_pass).
 set clock_block_pins {ibc_pipe clk}
 set clock_block_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx12_ASAP7_75t_L
-set clock_delay_stages 10
+set clock_delay_stages 5
+# The net from the port buffer to the four blocks' buffers needs repeaters: alone it gave 280
+# ps of slew at TT at the outer blocks (run top_first_pass). Three for each block, about 60
+# um apart for the outer ones.
+set clock_block_repeaters 3
 
 # Timing repair after the tree (ps)
 set setup_margin 0
@@ -110,9 +124,11 @@ set layer_adjustments {M1 0.0 M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set route_congestion_iterations 5
 set clear_clock_rules 1
 set route_threads 8
-# The first pass of the top goes on to its GDS with whatever markers are left after its first
-# iteration, so that the full sign-off run can judge everything else within the session.
-set route_end_iteration 1
+# The first pass of the top goes on to its GDS with whatever markers are left after the
+# router's first iteration, so that the full sign-off run can judge everything else within
+# the session: that iteration took 55 minutes and left 198,590 markers (run top_first_pass).
+# There is no routed repair at the top yet, so the route goes to its GDS unchanged.
+set route_end_iteration 0
 set route_violations_allowed 1
 
 # Macros inside the hardened blocks, which stay empty in the GDS as the level's own do
