@@ -41,6 +41,53 @@ proc port_register_cone {inst} {
   return $cone
 }
 
+# Mean place of the cells, other than the register's own cone, on the nets of the register
+# and its cone
+proc port_register_others {register cone} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  set own [concat [list [$register getName]] $cone]
+  foreach cell $own {
+    foreach iterm [[$block findInst $cell] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {$cell eq [$register getName] && [[$iterm getMTerm] getName] ni {D QN Q}} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[$inst getName] in $own || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+# A point over a hardened block moves sideways to the middle of the nearer channel.
+proc port_register_clear_of_blocks {x y} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set blocks [lsort -integer -index 0 $blocks]
+  for {set index 0} {$index < [llength $blocks]} {incr index} {
+    lassign [lindex $blocks $index] x1 y1 x2 y2
+    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+    set left [expr {$index > 0 ? ([lindex $blocks [expr {$index - 1}] 2] + $x1) / 2 : $x1 - 3000}]
+    set right [expr {$index < [llength $blocks] - 1 ? ($x2 + [lindex $blocks [expr {$index + 1}] 0]) / 2 : $x2 + 3000}]
+    return [expr {round(abs($x - $left) <= abs($right - $x) ? $left : $right)}]
+  }
+  return $x
+}
+
 proc place_port_registers {patterns} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -58,6 +105,58 @@ proc place_port_registers {patterns} {
   }
   set core [$block getCoreArea]
 
+  # Logic driven by a register that leads only to ports (the inverter after a QN output)
+  # goes with its register too.
+  foreach register $registers {
+    set name [$register getName]
+    set fanout($name) {}
+    set queue {}
+    foreach iterm [$register getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+    set seen {}
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst getName] in $fanout($name)} continue
+        lappend fanout($name) [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    set kept $fanout($name)
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach cell $kept {
+        set outside 0
+        foreach output [[$block findInst $cell] getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] getName] ni $kept} {
+              set outside 1
+            }
+          }
+        }
+        if {$outside} {
+          set kept [lsearch -all -inline -exact -not $kept $cell]
+          set changed 1
+        }
+      }
+    }
+    set fanout($name) $kept
+  }
+
   # Each register's place: the mean of the ports on the nets of the register and its cone
   set members [dict create]
   foreach register $registers {
@@ -66,8 +165,10 @@ proc place_port_registers {patterns} {
     set cone($name) [port_register_cone $register]
     set xs {}
     set ys {}
-    foreach cell [concat [list $name] $cone($name)] {
-      dict set members $cell 1
+    foreach cell [concat [list $name] $cone($name) $fanout($name)] {
+      if {$cell ni $fanout($name)} {
+        dict set members $cell 1
+      }
       foreach iterm [[$block findInst $cell] getITerms] {
         if {$cell eq $name && [[$iterm getMTerm] getName] ni {D QN Q}} continue
         set net [$iterm getNet]
@@ -86,6 +187,18 @@ proc place_port_registers {patterns} {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    # A level may set the register part of the way from the rest of its logic (where
+    # global placement put it) toward the ports, when the register reads both ends in one
+    # cycle.
+    if {[info exists ::port_register_pull]} {
+      set others [port_register_others $register $cone($name)]
+      if {[llength $others]} {
+        lassign $others ox oy
+        set x [expr {round($::port_register_pull * $x + (1 - $::port_register_pull) * $ox)}]
+        set y [expr {round($::port_register_pull * $y + (1 - $::port_register_pull) * $oy)}]
+      }
+      set x [port_register_clear_of_blocks $x $y]
+    }
     set target($name) [list [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}] \
       [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu / 2)}]]
     set port_count($name) [llength $xs]
@@ -117,6 +230,12 @@ proc place_port_registers {patterns} {
     }
   }
 
+  foreach register $registers {
+    foreach cell $fanout([$register getName]) {
+      dict set members $cell 1
+    }
+  }
+
   # A cone cell goes to the mean place of the registers whose cones hold it.
   set moved 0
   foreach name [dict keys $members] {
@@ -125,7 +244,7 @@ proc place_port_registers {patterns} {
       set owners [list $name]
     } else {
       foreach register $registers {
-        if {$name in $cone([$register getName])} {
+        if {$name in $cone([$register getName]) || $name in $fanout([$register getName])} {
           lappend owners [$register getName]
         }
       }
@@ -140,8 +259,8 @@ proc place_port_registers {patterns} {
   foreach register $registers {
     set name [$register getName]
     set own [llength [lmap cell $cone($name) {expr {[dict exists $members $cell] ? $cell : [continue]}}]]
-    puts [format "port register %-45s %2d own cone cells, to %.1f %.1f um (mean of %d port pins)" $name $own \
-      {*}[lmap value $target($name) {expr {$value / double($dbu)}}] $port_count($name)]
+    puts [format "port register %-45s %2d own cone cells, %d output cells, to %.1f %.1f um (mean of %d port pins)" $name $own \
+      [llength $fanout($name)] {*}[lmap value $target($name) {expr {$value / double($dbu)}}] $port_count($name)]
   }
   puts "port registers: [llength $registers], cells moved: $moved"
 }

@@ -168,10 +168,16 @@ proc sample_lane {k} {
   concat [bits smp_data [expr {$base + 127}] $base] "smp_valid\[$k\]" "smp_ready\[$k\]" \
     [bits smp_tag [expr {26 * $k + 25}] [expr {26 * $k}]] [bits smp_data [expr {$base + 383}] [expr {$base + 128}]]
 }
+# A shared bus's valid, its two pipe-select bits and its four readies stand together: the
+# bus register's per-pipe ready and valid flops read all of them in one cycle, and with the
+# select bits at the far end of the data the placed paths ran 100 um along the edge.
+proc bus_control {bus select} {
+  concat [bits ${bus}_data [expr {$select + 1}] $select] ${bus}_valid [bits ${bus}_ready 3 0]
+}
 set north [list \
   [list [pipe_left 0] [pipe_right 0] [residual_lane 0]] \
-  [list [pipe_left 1] [pipe_right 2] [concat [residual_lane 1] cmd_valid [bits cmd_data 95 0] [bits cmd_ready 3 0] \
-    [bits pf_data 534 0] pf_valid [bits pf_ready 3 0] [residual_lane 2]]] \
+  [list [pipe_left 1] [pipe_right 2] [concat [residual_lane 1] [bits cmd_data 95 11] [bus_control cmd 9] [bits cmd_data 8 0] \
+    [bits pf_data 534 530] [bus_control pf 528] [bits pf_data 527 0] [residual_lane 2]]] \
   [list [pipe_left 3] [pipe_right 3] [residual_lane 3]]]
 set south [list \
   [list [pipe_left 0] [pipe_right 0] [sample_lane 0]] \

@@ -79,6 +79,10 @@ set place_density 0.62
 # top_placement_bus_registers), so they and their own decode are put beside the pins.
 set port_registers {u_intake.u_cmd_register.in_ready* u_intake.u_cmd_register.held_valid*
   u_intake.u_pf_register.in_ready* u_intake.u_pf_register.held_valid*}
+# Beside the pins, the ready flop's path from the valid flop through the intake buffers'
+# next state and back crossed the pipe row twice (-580 ps placed, run top_second_pass), so
+# both go halfway, into the channel between the middle pipes.
+set port_register_pull 0.5
 # Both resets have set_max_delay bounds and no input delay.
 set async_inputs {rst_n hresetn}
 # The placed top's congestion is read after a few of the router's extra iterations.
