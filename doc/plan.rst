@@ -361,8 +361,14 @@ Clocks, modes and resets
 
 ``clk`` and ``rst_n`` enter at the centre of the top's south edge, and ``hclk`` and ``hresetn`` on the west
 edge. The top's clock tree drives its own flops, the line memories and the four pipes' ``clk`` pins. Each
-pipe builds its own tree from its pin, and the top balances its sinks against the pipes' clock-pin
-latency from their Liberty views. The only paths between ``clk`` and ``hclk`` are the handshake and
+pipe builds its own tree from its pin. At the top the pipes are kept off the tree builder's macro tree:
+the port buffer drives one BUFx12 beside each pipe's clock pin through three repeaters, and the strip's
+register tree hangs from a chain of BUFx12 delay stages, so that the strip's registers are clocked
+about when the pipes' own registers are. Both levels' port budgets count from their registers' mean
+clock arrival, which lies about 390 ps behind the pipe's clock pin at SS in the routed pipe. Ten delay
+stages put the strip's registers 125 to 175 ps later than that (run top_second_pass), so the chain now
+has five. The line memories' clock pins take a buffer of their own from the nearest leaf of the
+register tree. The only paths between ``clk`` and ``hclk`` are the handshake and
 reset-state bits through ``ibc_sync2``, and the address and data buses held stable during the
 handshake. Rather than a false path, each direction is bounded by one period of the receiving clock
 (943 ps into ``clk``, 2.5 ns into ``hclk``), since the held fields are sampled only after the
@@ -679,6 +685,33 @@ alone dissipate 12 x 2.0 = 24 mW in 100 x 200 um, 1.2 W/mm\ :sup:`2`, and about 
 the logic is assumed (estimate). With one point a bump, the design review's 2.7% at 1.6 W/mm\
 :sup:`2` scales to 2.7 x 1.7 / 1.6 = 2.87%, over the top's 2.4%, so the pad model matters. The line
 memories add 2 x 3.0 = 6 mW.
+
+Routing, repair and extraction
+------------------------------
+
+The flow's extraction of a routed database sets each cut layer's resistance from the platform's RC
+settings first, because the technology LEF gives the vias none. Without them the pipe's final report
+read +54.3 ps of setup at SS where sign-off read -88.6 ps. With them the flow reads -88.6 ps on the same
+route, with the same 1,104 failing endpoints.
+
+A repair stage follows the detailed route (``flow/route_repair.tcl``, checkpoint ``5_6_repair``):
+
+#. Extract the route in a session of its own and time it.
+#. Start an incremental global route, run ``repair_design``, setup repair (Vt swap, sizing, pin swap,
+   cloning and load splitting, with no buffer removed and no net rebuffered) and hold repair with the
+   level's margin.
+#. Give every resized cell that no longer fits its start size back, legalize with the route's cells
+   locked, and repair setup once more by Vt swaps alone, which keep every footprint.
+#. Destroy the wires of every net whose connections changed, whose cells are new, resized with other
+   pin shapes or moved, and of every cell within a micron of those. Finish the incremental global
+   route and run the detailed router, which keeps the other wires and also works on the markers left by
+   the route.
+#. If the router stops on a pin without an access point (DRT-1231), take that net's wires out as well
+   and route again, at most three times.
+
+The pipe keeps 6 ps of hold margin there, for the 4 to 6 ps by which hold inside a block reads worse in
+flat timing than alone. A level that sets no repair passes its route on unchanged; the top's first
+pass does so.
 
 Late kit update
 ---------------

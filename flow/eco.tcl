@@ -26,6 +26,7 @@ if {![info exists ::env(THREADS)]} {
 }
 cd $run
 source flow/load.tcl
+source flow/incremental_route.tcl
 
 set ::clock_tree_built 1
 read_db $input/6_final.odb
@@ -384,14 +385,16 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "instances changed: [llength $changed_instances] and $vt_swaps with their pins kept, nets to route again: $rerouted"
+lassign [destroy_neighbour_wires $changed_instances 1.0] neighbours neighbour_nets
+incr rerouted $neighbour_nets
+puts "instances changed: [llength $changed_instances] and $vt_swaps with their pins kept, $neighbours beside them; nets to route again: $rerouted"
 
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -end_incremental -allow_congestion
 
-detailed_route -droute_end_iter $route_end_iteration -output_drc $out/reports/eco_drt_violations.rpt -verbose 1
+route_with_retry $route_end_iteration $out/reports/eco_drt_violations.rpt $repo/build/$level/logs/eco.log
 set stream [open $out/reports/eco_drt_violations.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream

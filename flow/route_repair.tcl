@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/extract.tcl
 source flow/reports.tcl
+source flow/incremental_route.tcl
 set ::clock_tree_built 1
 
 # A level that sets no repair passes its route on unchanged.
@@ -191,40 +192,9 @@ foreach net [$block getNets] {
     }
   }
 }
-# Pins beside a new or moved cell can lose every access point to the old wires of their own
-# nets (DRT-1231 on the pipe, on nets that were not touched). The nets of the cells within a
-# micron of a changed cell are laid again too.
-proc destroy_wires {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-set reach [expr {round(1.0 * $dbu)}]
-set boxes {}
-foreach name [array names changed] {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[info exists changed([$inst getName])] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x1 y1 x2 y2
-    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          incr rerouted [destroy_wires $net]
-        }
-      }
-      break
-    }
-  }
-}
+# Cells beside a changed one have their nets laid again too (flow/incremental_route.tcl).
+lassign [destroy_neighbour_wires [array names changed] 1.0] neighbours neighbour_nets
+incr rerouted $neighbour_nets
 set summary "repair: $added cells added, $resized resized or moved, $vt_swaps Vt swaps, $neighbours cells beside them; $rerouted nets routed again"
 puts $summary
 lappend timing_record $summary
@@ -236,46 +206,9 @@ global_route -end_incremental -allow_congestion
 
 # The route keeps the level's thread count unless a run that shares the machine names fewer.
 set_thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), $route_threads) : $route_threads}]
-# Should a pin still find no access point (DRT-1231), the router stops; the pins come from
-# this stage's log, their nets' wires are taken out as well, and the route starts again.
-set log $out/logs/repair.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter $route_repair_iterations -output_drc $out/reports/repair_drt_violations.rpt -verbose 1} message]} {
-    break
-  }
-  flush stdout
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message] || ![file exists $log]} {
-    error "detailed route stopped: $message"
-  }
-  set file [open $log]
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
-    lappend pins $pin
-  }
-  close $file
-  set nets 0
-  foreach pin [lsort -unique $pins] {
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "pin $pin of the router's message is not in the design"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      incr nets [destroy_wires [$iterm getNet]]
-    }
-  }
-  puts "route attempt $attempt stopped on pins without access: wires of $nets more nets taken out"
-  lappend timing_record "route attempt $attempt stopped on DRT-1231: $nets more nets laid again"
-  if {$nets == 0} {
-    error "detailed route stopped on pins whose nets have no wires left: $message"
-  }
-  global_route -start_incremental -allow_congestion
-  global_route -end_incremental -allow_congestion
+set restarts [route_with_retry $route_repair_iterations $out/reports/repair_drt_violations.rpt $out/logs/repair.log]
+if {$restarts} {
+  lappend timing_record "the router was started again $restarts times on pins without access (DRT-1231)"
 }
 set file [open $out/reports/repair_drt_violations.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
