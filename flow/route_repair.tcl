@@ -192,9 +192,13 @@ foreach net [$block getNets] {
     }
   }
 }
-# Cells beside a changed one have their nets laid again too (flow/incremental_route.tcl).
-lassign [destroy_neighbour_wires [array names changed] 1.0] neighbours neighbour_nets
-incr rerouted $neighbour_nets
+# A level may also lay again the nets of the cells beside a changed one
+# (flow/incremental_route.tcl).
+set neighbours 0
+if {[info exists route_repair_neighbour_reach] && $route_repair_neighbour_reach > 0} {
+  lassign [destroy_neighbour_wires [array names changed] $route_repair_neighbour_reach] neighbours neighbour_nets
+  incr rerouted $neighbour_nets
+}
 set summary "repair: $added cells added, $resized resized or moved, $vt_swaps Vt swaps, $neighbours cells beside them; $rerouted nets routed again"
 puts $summary
 lappend timing_record $summary

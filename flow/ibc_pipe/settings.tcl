@@ -87,7 +87,14 @@ set route_violations_allowed 1
 # that most changes keep their wires. The router then goes on until no marker is left.
 set route_repair_setup_moves vt_swap,sizeup,swap,clone,split
 set route_repair_hold_margin 6
-set route_repair_iterations 30
+# Laying again the nets of every cell within a micron of a changed one (8,578 cells, 13,333
+# nets) left 32,680 markers after the router's first iteration, against 1,567 before, and its
+# second iteration had not reached a tenth after 17 minutes (run pipe_route_repair). Only the
+# changed nets are laid again, and a pin that the router then finds without access has its
+# net taken out too. The repair's route stops after four iterations and goes on to the GDS
+# with what is left, as the first pass does.
+set route_repair_neighbour_reach 0
+set route_repair_iterations 3
 
 # Fill, one set for each threshold voltage, since the placer fills each gap with fillers of
 # its neighbours' implant. Plain fillers only, because decap cells added after routing can
