@@ -385,8 +385,11 @@ foreach net [$block getNets] {
     }
   }
 }
-lassign [destroy_neighbour_wires $changed_instances 1.0] neighbours neighbour_nets
-incr rerouted $neighbour_nets
+set neighbours 0
+if {[info exists route_repair_neighbour_reach] && $route_repair_neighbour_reach > 0} {
+  lassign [destroy_neighbour_wires $changed_instances $route_repair_neighbour_reach] neighbours neighbour_nets
+  incr rerouted $neighbour_nets
+}
 puts "instances changed: [llength $changed_instances] and $vt_swaps with their pins kept, $neighbours beside them; nets to route again: $rerouted"
 
 foreach {layer adjustment} $layer_adjustments {
