@@ -702,10 +702,11 @@ A repair stage follows the detailed route (``flow/route_repair.tcl``, checkpoint
    level's margin.
 #. Give every resized cell that no longer fits its start size back, legalize with the route's cells
    locked, and repair setup once more by Vt swaps alone, which keep every footprint.
-#. Destroy the wires of every net whose connections changed, whose cells are new, resized with other
-   pin shapes or moved, and of every cell within a micron of those. Finish the incremental global
-   route and run the detailed router, which keeps the other wires and also works on the markers left by
-   the route.
+#. Destroy the wires of every net whose connections changed, or whose cells are new, resized with other
+   pin shapes or moved. Finish the incremental global route and run the detailed router, which keeps
+   the other wires and also works on the markers left by the route. A level can also have the nets of
+   every cell near a changed one laid again (``route_repair_neighbour_reach``); on the pipe that took
+   13,333 nets instead of 1,204 and left 32,680 markers after the first iteration, so no level does.
 #. If the router stops on a pin without an access point (DRT-1231), take that net's wires out as well
    and route again, at most three times.
 

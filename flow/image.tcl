@@ -5,7 +5,7 @@ set level $::env(LEVEL)
 source flow/$level/settings.tcl
 # A routed picture shows every layer of the level's own.
 if {[info exists ::env(ROUTED)]} {
-  set image_hidden_layers {}
+  set image_hidden_layers [expr {[info exists image_routed_hidden_layers] ? $image_routed_hidden_layers : {}}]
 }
 set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "5_2_place"}]
 read_db build/$level/$checkpoint.odb

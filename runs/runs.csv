@@ -23,3 +23,10 @@ signoff_first_pass_pipe,ibc_pipe,signoff,-88.6,-22640,-8.6,,1454,7816.7,"commit 
 top_first_pass,ibc_top,cts,-116.7,-673.8,-4.7,,,11012.0,"commit 561a055; estimate on the trial pipe's views; pipes off the tree, register tree behind a ten-buffer chain; 12,592 hold buffers; global route stopped after 55 minutes (GRT-0273 restarts)"
 top_first_pass_grt,ibc_top,grt,-112.2,-561.4,-85.4,4295,,11012.0,"commit ef0de3f flow; clock nets' non-default rules taken off before the route; placement parasitics; estimate on the trial pipe's views"
 top_first_pass_drt,ibc_top,drt,,,,4295,198590,11012.0,"commit e3a4d45 flow; one detailed-route iteration from a global route with overflow; stopped in the second"
+top_second_pass_place,ibc_top,place,-758.7,-9375.3,,,,9735.1,"commit 9527e65; routed first-pass pipe views; bus ready and valid flops at the north pins; no timing repair at this stage"
+top_second_pass_cts,ibc_top,cts,-202.2,-3888.6,-50.1,,,11155.2,"commit 9527e65; five delay stages; hold repair stopped at the buffer limit with 13,281 buffers"
+top_second_pass_grt,ibc_top,grt,-320.3,-9688.2,-156.3,1842,,11155.2,"commit 9527e65; placement parasitics after the route"
+top_second_pass_drt,ibc_top,drt,-76.4,-653.3,-72.3,1842,151394,11155.2,"commit 9527e65; one router iteration; extracted with via resistances on a route with markers; hold at SS"
+top_variant_place,ibc_top,place,-252.4,-3037.6,,,,9993.9,"commit 4352270; pins of each bus's control together, port registers halfway into a channel; no timing repair at this stage"
+top_variant_grt,ibc_top,grt,-64.8,-892.2,-80.9,3994,,11418.2,"commit 4352270; after the tree -98.7 ps setup, 13,132 hold buffers (limit)"
+pipe_route_repair_neighbours,ibc_pipe,repair,0.0,0.0,6.0,,32680,,"commit 583a3b1; estimate before the route; nets of 8,578 neighbouring cells laid again; stopped in the router's second iteration"

@@ -147,3 +147,5 @@ foreach flavour {L R SL} {
 # Layout picture: cells, macros and the M6 straps; the mesh above would hide them.
 set image_hidden_layers {M2 M3 M4 M5 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
 set image_width 720
+# A routed picture leaves out the M8 and M9 mesh, which covers the whole die.
+set image_routed_hidden_layers {M8 M9 V7 V8}
