@@ -48,10 +48,23 @@ set_input_delay {*}$outside -max 375 [get_ports {smp_ready[*] flg_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {smp_ready[*] flg_ready}]
 
 # Scan ports are idle tester pins in functional mode, so the tester's side takes 100 ps.
-set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Chain 63 holds the AHB front end, so its two ports count from the AHB clock; every other
+# chain's ports and the enable count from the core clock.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain <= 64} {incr chain} {
+  if {$chain == 63} continue
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 100 [get_ports [concat scan_en $scan_inputs]]
+set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $scan_inputs]]
+set_output_delay {*}$outside -max 100 [get_ports $scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
+set_input_delay {*}$fabric -max 100 [get_ports {scan_in[63]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[63]}]
+set_output_delay {*}$fabric -max 100 [get_ports {scan_out[63]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[63]}]
 
 # AHB-Lite subordinate (west)
 set_input_delay {*}$fabric -max 1250 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]

@@ -30,10 +30,23 @@ set fabric [at_mean_arrival scan_hclk]
 
 # Scan ports (west), 3000 ps on the tester's side. Chain 63 holds the AHB front end and
 # shifts on scan_hclk, every other chain on scan_clk.
-set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Chain 63 holds the AHB front end, so its two ports count from the AHB clock; every other
+# chain's ports and the enable count from the core clock.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain <= 64} {incr chain} {
+  if {$chain == 63} continue
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 3000 [get_ports [concat scan_en $scan_inputs]]
+set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $scan_inputs]]
+set_output_delay {*}$outside -max 3000 [get_ports $scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
+set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[63]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[63]}]
+set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[63]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[63]}]
 
 # Functional ports keep their functional budgets.
 set_input_delay {*}$outside -max 425 [get_ports {cmd_valid cmd_data[*] res_valid[*] res_data[*]}]

@@ -644,7 +644,9 @@ Configuration registers
 
 The registers live in the core domain and are reached over AHB-Lite. Only 32-bit accesses
 (``ahb_hsize = 2``) to the addresses below are served. Any other access ends with an ERROR response.
-Offsets are taken from ``ahb_haddr[11:0]``, and higher address bits are ignored.
+Offsets are taken from ``ahb_haddr[11:0]``, and higher address bits are ignored. A transfer is
+started by ``ahb_htrans[1]`` alone (NONSEQ or SEQ); IDLE and BUSY are both taken as no transfer, so
+``ahb_htrans[0]`` is not read.
 
 .. list-table::
    :header-rows: 1
