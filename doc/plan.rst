@@ -710,9 +710,12 @@ A repair stage follows the detailed route (``flow/route_repair.tcl``, checkpoint
 #. If the router stops on a pin without an access point (DRT-1231), take that net's wires out as well
    and route again, at most three times.
 
-The pipe keeps 6 ps of hold margin there, for the 4 to 6 ps by which hold inside a block reads worse in
-flat timing than alone. A level that sets no repair passes its route on unchanged; the top's first
-pass does so.
+A level that sets no repair passes its route on unchanged, and for now neither level sets one. On the
+pipe's first-pass route, with 6 ps of hold margin (for the 4 to 6 ps by which hold inside a block reads
+worse in flat timing than alone), the repair reached 0.0 ps setup at SS and +6.0 ps hold at FF before its
+route, with 455 new cells and 612 Vt swaps. But its incremental route left 32,637 markers after the
+router's first iteration, against the 1,567 it started from (run pipe_route_repair), so the pipe's GDS
+still comes from its route alone.
 
 Late kit update
 ---------------

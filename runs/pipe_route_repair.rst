@@ -42,8 +42,29 @@ of Vt swaps alone recovered. Hold repair with 6 ps of margin added about 430 buf
 Route
 -----
 
-The first route of the repair stopped after ten minutes on one scan pin without an access point
-(DRT-1231, ``g_port[8].u_port.g_slot[0].word[59]/SI``), on a net that the repair had not touched. The
-stage now takes out the wires of every cell within a micron of a changed cell and, should the router
-stop so again, the wires of the nets that its log names, and routes again. The run above needed one
-such restart, for that same pin.
+The route of the repair was tried three times, each at the stage's commit of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Nets laid again
+     - Outcome
+   * - 1 (4 threads, c6cb55b)
+     - 1,204
+     - stopped after ten minutes on one scan pin without an access point (DRT-1231,
+       ``g_port[8].u_port.g_slot[0].word[59]/SI``), on a net that the repair had not touched
+   * - 2 (4 threads, 583a3b1)
+     - 13,333: also every net of the 8,578 cells within a micron of a changed cell
+     - one restart for that same pin, then 32,680 markers after the router's first iteration;
+       its second iteration had not reached a tenth after 17 minutes, and the run was stopped
+   * - 3 (6 threads, b11a5c6)
+     - 1,204 and two nets of pins without access
+     - one restart, then 32,637 markers after the first iteration; stopped in the second
+
+The route it started from had 1,567 markers. Laying again 1,204 nets (about 2% of them) thus left
+twenty times as many markers as before, whether or not the neighbours' nets were laid again, so the
+number does not come from the neighbours. Where the markers lie and why the router's incremental run
+raises them was not read. The stage stays in the flow, and ``make`` runs it, but this session's pipe
+is still the first pass (run pipe_first_pass), and the repaired timing above is an estimate before a
+route that was not finished.

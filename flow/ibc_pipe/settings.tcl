@@ -82,19 +82,15 @@ set route_violations_allowed 1
 # Repair on the routed database. Hold at FF missed by 8.6 ps at sign-off on scan links that
 # hold repair had judged from the placement estimate (run signoff_first_pass). The routed
 # extraction, with the kit's via resistances, reads what sign-off read (-88.6 ps setup at SS),
-# so the margin only covers the 4 to 6 ps by which hold inside a block reads worse in flat
-# timing. A margin of 15 ps took 4,411 buffers. Setup is repaired by Vt and size first, so
-# that most changes keep their wires. The router then goes on until no marker is left.
-set route_repair_setup_moves vt_swap,sizeup,swap,clone,split
-set route_repair_hold_margin 6
-# Laying again the nets of every cell within a micron of a changed one (8,578 cells, 13,333
-# nets) left 32,680 markers after the router's first iteration, against 1,567 before, and its
-# second iteration had not reached a tenth after 17 minutes (run pipe_route_repair). Only the
-# changed nets are laid again, and a pin that the router then finds without access has its
-# net taken out too. The repair's route stops after four iterations and goes on to the GDS
-# with what is left, as the first pass does.
-set route_repair_neighbour_reach 0
-set route_repair_iterations 3
+# and the repair reaches 0.0 ps setup and +6.0 ps hold with 6 ps of margin before its route.
+# But its incremental route left 32,637 markers after the router's first iteration, against
+# the 1,567 it started from, whether it laid again the 1,204 changed nets alone or 13,333 with
+# their neighbours' (run pipe_route_repair). Until that is understood the pipe sets no routed
+# repair, so its route goes to the GDS unchanged. The settings it was run with:
+#   route_repair_setup_moves vt_swap,sizeup,swap,clone,split
+#   route_repair_hold_margin 6
+#   route_repair_neighbour_reach 0 (and 1.0 in the second try)
+#   route_repair_iterations 3
 
 # Fill, one set for each threshold voltage, since the placer fills each gap with fillers of
 # its neighbours' implant. Plain fillers only, because decap cells added after routing can

@@ -6,16 +6,19 @@ each) rebuild CTU rows in wavefront order from commands, residuals and prefetche
 top (`ibc_top`, two 2048x39 line memories) steers the inputs, turns the pipes' unit records into
 boundary-strength inputs for deblocking and holds the AHB-Lite configuration registers.
 
-![Placed top level](runs/ibc_top_placed.png)
+![Routed top level](runs/ibc_top_routed.png)
 
-The placed top level (run `top_placement_bus_registers`): four pipes in a row, the line memories
-upright at the two ends, the strip along the south edge.
+The top level's second pass (run `top_second_pass`, commit 9527e65) as routed, without the M8 and M9
+mesh: four pipes in a row, the line memories upright at the two ends, the strip along the south edge,
+and the command and prefetch buses on M7 from the north pins down over the middle pipes.
 
 **Status: not signed off.** The RTL is complete at full size and frozen, with a reference model, a
-self-checking testbench and two Murphi models, and the bench passes at both levels. The first full
-pass has taken the pipe to GDS, with detailed routing cut short, and through its full sign-off run
-(`SIGNOFF FAIL`, 21 checks passed). The top has reached detailed routing. What is open is listed below
-and in `signoff/pending`.
+self-checking testbench and two Murphi models, and the bench passes at both levels. Both levels have
+a GDS and a full sign-off run, each with detailed routing cut short: the pipe's first pass
+(`SIGNOFF FAIL`, 21 checks passed) and the top's second pass on that pipe (`SIGNOFF FAIL`, 10 checks
+passed, and nine more that pass once their stale pending rows are gone). Flat timing, scan shift,
+four-state and target checks have run on both levels' final netlists. What is open is listed below and
+in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -26,12 +29,13 @@ and in `signoff/pending`.
 | Pipe cells | 26,000 planned, 52,000 ceiling | 41,118 | flow synthesis, commit 92d1e0b |
 | Top's own cells | 15,000 planned, 30,000 ceiling | 39,436, macros included | flow synthesis, commit 561a055 |
 | Pipe utilization | 47% | 49.1% placed, 54.5% after the clock tree | `pipe_first_pass` run 2 |
-| Top channels | at most 12 um | 10.8 um | `top_placement_bus_registers` |
-| SLVT share at synthesis | at most 35% | pipe 11.7%, top 3.7% | flow synthesis |
+| Top channels | at most 12 um | 10.8 um | `top_second_pass` (targets on the final database) |
+| Top strip utilization | 28% to 43% | 43.8% on the final database | `top_second_pass` |
+| SLVT share | at most 35% | pipe 6.1% routed, top 2.9% routed | `signoff_first_pass`, `top_second_pass` |
 | Scan chains | at most 800 flops | pipe 12 x 702, top 16 chains of at most 778 on clk, 1 x 78 on hclk | placement runs |
 | Placed setup at SS, pipe | about -47 ps | -29.5 ps (ideal clocks) | `pipe_first_pass` run 2 |
 | Setup and hold at SS after the tree, pipe | 0 | +0.1 ps and +11.6 ps | `pipe_first_pass` run 2 |
-| Placed setup at SS, top | about -47 ps | -216.3 ps (estimate, trial pipe views) | `top_placement_bus_registers` |
+| Placed setup at SS, top | about -47 ps | -216.3 ps (trial pipe views); on the routed pipe's views -252.4 ps before repair and -98.7 ps after the tree, with the bus control flops in a channel | `top_placement_bus_registers`, `top_second_pass` (variant, commit 4352270) |
 | Line and branch coverage | 90% | top 99.75% and 99.28%, pipe 100% and 100% | CI trial on commit 4f5e46b |
 | Mutants caught, all and control | 85% and 70% | top 90% and 85%, pipe 93.3% and 70% | CI trial on commit 4f5e46b |
 | Setup and hold after routing, pipe (sign-off) | 0 | -88.6 ps at SS, -8.6 ps at FF | `signoff_first_pass`, commit d8efcf9 |
@@ -39,7 +43,13 @@ and in `signoff/pending`.
 | Clock-pin slew at TT, pipe | 60 ps | 40.4 ps | `signoff_first_pass` |
 | Routing, DRC, LVS, pipe | clean | 1,454 router markers, 8 DRC markers, 121 shorts | `signoff_first_pass` |
 | Power, pipe at TT | none set | 76.3 mW (60.1 mW in the banks) | `signoff_first_pass` |
-| Top after routing | per limits | not reached | `top_first_pass` |
+| Setup and hold after routing, top (sign-off) | 0 | -239.9 ps at SS, -78.1 ps at FF | `signoff_second_pass`, commit 9527e65 |
+| Routing, DRC, LVS, top | clean | 81,376 router markers, 18,515 DRC markers, 2,207 shorts (one router iteration) | `signoff_second_pass` |
+| Static IR drop, top | 2.4% | VDD 3.97%, VSS 9.37% | `signoff_second_pass` |
+| Clock-pin slew at TT, top | 60 ps | 239.6 ps | `signoff_second_pass` |
+| Power, whole block at TT | none set | 345.3 mW (317.4 mW in the pipes and line memories) | `signoff_second_pass` |
+| Flat timing across both levels | 0 | func: -260.3 ps setup at SS, -78.1 ps hold at FF; shift: -2,692.9 ps setup at SS | `signoff_second_pass` |
+| Scan shift and four-state simulation | pass | pass at both levels (top: 65 chains through four pipes) | `signoff_first_pass`, `signoff_second_pass` |
 
 Both cycle figures are scaled by LANES/16, as the plan prescribes for a pipe with fewer lanes. The
 pipe is built with LANES = 8 because that comes nearest the planned cell count, so its raw cycle
@@ -83,20 +93,25 @@ checks.
 
 ## Open items
 
-- The pipe has a GDS from its first pass, but detailed routing stopped after four of the router's
-  iterations with 1,454 markers, so its full sign-off run fails routing, DRC (8 markers in rules that
-  stock blocks keep clean), LVS (121 shorts) and slew (131 pins), and setup misses by 88.6 ps at SS
-  on the direct 4:4:4 path into P7 (`runs/signoff_first_pass.rst`). Static drop on VSS is 0.95%
-  against the pipe's 0.6%. A full route of 64 iterations, a hold repair on the routed database for
-  the scan links, and more M6 strap reach at the pipe's top edge are the next steps.
-- The top has reached detailed routing. After its clock tree it misses setup by 116.7 ps and hold at
-  FF by 4.7 ps (estimate). Its global route, with the clock nets' rules taken off, leaves 4,295
-  overflows, and its first routing iteration ended with 198,590 markers, where the pass stopped
-  (`runs/top_first_pass.rst`). It has no GDS, no full sign-off run, and no flat timing, scan-shift
-  or four-state run on its netlist. Its placed setup is -216.3 ps, outside the target of
-  about -47 ps, on the bus registers' per-pipe ready flops.
+- The pipe's GDS is its first pass: detailed routing stopped after four of the router's iterations
+  with 1,454 markers, so its full sign-off run fails routing, DRC (8 markers in rules that stock blocks
+  keep clean), LVS (121 shorts) and slew (131 pins), and setup misses by 88.6 ps at SS
+  (`runs/signoff_first_pass.rst`). Static drop on VSS is 0.95% against the pipe's 0.6%. The flow's
+  extraction now counts the vias and reads the same -88.6 ps. A repair stage on the routed database
+  reaches 0.0 ps setup and +6.0 ps hold before its route, but its incremental route left 32,637 markers
+  against the 1,567 it started from (`runs/pipe_route_repair.rst`), so no level uses it yet.
+- The top's GDS is its second pass, routed for one iteration on the first-pass pipe's views
+  (`runs/top_second_pass.rst`, `runs/signoff_second_pass.rst`). Its sign-off run fails setup by 239.9 ps
+  on the residual lanes that cross the pipe row unregistered, hold by 78.1 ps on scan links after
+  hold repair ran out of buffers (the strip's registers spread over 135 ps of clock arrival), routing,
+  DRC, LVS, slew, clock-pin slew, port-register skew, and static drop (VSS 9.37% in the band above
+  the pipes). Its placed setup is outside the target of about -47 ps: the bus registers' ready flop
+  reads the intake buffers' next state, which depends on the beat held in the same cycle, so beside the
+  pins or in a channel one path crosses the pipe row inside the cycle.
+- Flat timing across both levels fails in every mode and corner; in shift mode the scan enable runs
+  through 46 buffers strung one after another at the top and 68 in the pipe.
 - The pipe holds 54.5% of its free core after the clock tree against the planned 47%, because of
-  5,716 hold buffers on the banks' inputs. Its outline was kept for this pass.
+  5,716 hold buffers on the banks' inputs. Its outline was kept for these passes.
 - The late kit update is written (`flow/kit_update.py`, `flow/eco.tcl`, `signoff/ibc_*_eco.toml`)
   but has not run, since it starts from signed-off databases.
 - At LANES 16 the shared prefetch bus makes the worst CTU 462 cycles (review row 15); the built
