@@ -873,9 +873,8 @@ totals, macros included.
      - Run or commit
    * - Cells as placed, whole block
      - about 119,000 (estimate)
-     - not yet summed. Instances after the clock tree, taps and buffers included: 55,694 a pipe,
-       78,539 in the top
-     - ``pipe_first_pass``, ``top_first_pass``
+     - 192,055 at both levels, fill excluded (the top's 69,456 and four pipes)
+     - ``signoff_second_pass``
    * - ``ibc_pipe`` cells at synthesis
      - 26,000 (estimate)
      - 41,118
@@ -899,20 +898,24 @@ totals, macros included.
      - ``pipe_first_pass``, ``signoff_first_pass``
    * - Setup WNS, ``func``, SS, ``ibc_top``
      - 0 or more
-     - -216.3 ps after placement (ideal clocks), -116.7 ps after the tree (estimate, trial pipe views)
-     - ``top_placement_bus_registers``, ``top_first_pass``
+     - -216.3 ps after placement (ideal clocks), -116.7 ps after the tree (estimate, trial pipe views);
+       on the routed pipe's views -202.2 ps after the tree, -239.9 ps in the sign-off run after one
+       router iteration; the placement variant -98.7 ps after the tree
+     - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``,
+       ``signoff_second_pass``
    * - Global-route overflow, ``ibc_top``
      - 0
      - 2,105 in the placement stage's route, 4,295 after the tree with the clock nets' rules off
-     - ``top_placement_bus_registers``, ``top_first_pass``
+       (first pass), 1,842 (second pass), 3,994 (placement variant)
+     - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``
    * - Clock-pin slew at registers and macros, typical
      - 60 ps at most
-     - pipe 40.4 ps (sign-off), top 151.5 ps after the tree (estimate)
-     - ``signoff_first_pass``, ``top_first_pass``
+     - pipe 40.4 ps, top 239.6 ps (sign-off runs)
+     - ``signoff_first_pass``, ``signoff_second_pass``
    * - Hold WNS, FF, both levels
      - 0 or more
-     - pipe -8.6 ps on scan links (sign-off), top -4.7 ps after the tree (estimate)
-     - ``signoff_first_pass``, ``top_first_pass``
+     - pipe -8.6 ps, top -78.1 ps, both on scan links (sign-off runs); flat -78.1 ps
+     - ``signoff_first_pass``, ``signoff_second_pass``
    * - ``FIGURE ctu_cycles`` (``workload``)
      - 384 at most
      - 341 (681 raw)
@@ -943,12 +946,12 @@ totals, macros included.
      - CI trial on commit 4f5e46b
    * - SLVT share
      - 35% at most
-     - ``ibc_pipe`` 6.1% routed, ``ibc_top`` 3.3% after the tree
-     - ``signoff_first_pass``, ``top_first_pass``
+     - ``ibc_pipe`` 6.1% routed, ``ibc_top`` 2.9% routed
+     - ``signoff_first_pass``, ``top_second_pass``
    * - Longest scan chain
      - 800 at most
-     - ``ibc_pipe`` 702, ``ibc_top`` 778
-     - ``signoff_first_pass``, ``top_first_pass``
+     - ``ibc_pipe`` 702, ``ibc_top`` 778; every chain shifts through at both levels
+     - ``signoff_first_pass``, ``signoff_second_pass``
    * - Routing, DRC and LVS, pipe
      - sign-off
      - 1,454 router markers, 8 DRC markers, 121 shorts (routing stopped after four iterations)
@@ -963,12 +966,20 @@ totals, macros included.
      - ``signoff_first_pass``
    * - Routing, DRC and LVS, top
      - sign-off
-     - not reached (198,590 markers after the first routing iteration)
-     - ``top_first_pass``
+     - 81,376 router markers, 18,515 DRC markers, 2,207 shorts (one router iteration)
+     - ``signoff_second_pass``
    * - Static IR drop, pipe and top
      - 0.6% and 2.4%
-     - pipe VDD passes, VSS 0.95% (estimate); top not measured
-     - ``signoff_first_pass``
+     - pipe VDD passes, VSS 0.95%; top VDD 3.97%, VSS 9.37%
+     - ``signoff_first_pass``, ``signoff_second_pass``
+   * - Power, whole block at TT
+     - none set
+     - 345.3 mW, 317.4 mW of it in the pipes and line memories (typical-only SRAM views)
+     - ``signoff_second_pass``
+   * - Flat timing, both levels' final netlists
+     - 0 or more
+     - func: setup -260.3 ps at SS, hold -78.1 ps at FF; shift: setup -2,692.9 ps at SS
+     - ``signoff_second_pass``
    * - Banned instances after the ECO, each level
      - 0
      - not measured, the ECO has not run
