@@ -62,9 +62,11 @@ The route of the repair was tried three times, each at the stage's commit of the
      - 1,204 and two nets of pins without access
      - one restart, then 32,637 markers after the first iteration; stopped in the second
 
-The route it started from had 1,567 markers. Laying again 1,204 nets (about 2% of them) thus left
-twenty times as many markers as before, whether or not the neighbours' nets were laid again, so the
-number does not come from the neighbours. Where the markers lie and why the router's incremental run
-raises them was not read. The stage stays in the flow, and ``make`` runs it, but this session's pipe
+The route it started from had 1,567 markers. The router's own log shows that it laid every net again
+from the guides: its shape counts at the start (72,124 shapes on M2, 30,553 on M3) are those of the
+first pass's route from an empty database (72,138 and 30,553), its track assignment covers all 507,299
+guides, and its first iteration's 32,637 markers match the first pass's 31,919. So on this router the
+repair costs a whole detailed route, with the iterations that the first pass needed (four left 1,567
+markers), and not a patch of the changed nets. The stage stays in the flow, and ``make`` runs it, but this session's pipe
 is still the first pass (run pipe_first_pass), and the repaired timing above is an estimate before a
 route that was not finished.

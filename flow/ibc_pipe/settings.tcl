@@ -83,10 +83,11 @@ set route_violations_allowed 1
 # hold repair had judged from the placement estimate (run signoff_first_pass). The routed
 # extraction, with the kit's via resistances, reads what sign-off read (-88.6 ps setup at SS),
 # and the repair reaches 0.0 ps setup and +6.0 ps hold with 6 ps of margin before its route.
-# But its incremental route left 32,637 markers after the router's first iteration, against
-# the 1,567 it started from, whether it laid again the 1,204 changed nets alone or 13,333 with
-# their neighbours' (run pipe_route_repair). Until that is understood the pipe sets no routed
-# repair, so its route goes to the GDS unchanged. The settings it was run with:
+# But the router then lays every net again from the guides, not only the changed ones: its
+# first iteration left 32,637 markers, as the first pass's did (31,919), against the 1,567 it
+# started from (run pipe_route_repair). A repair therefore costs a whole detailed route, and
+# until the pipe's route gets the iterations for that, the pipe sets no routed repair and its
+# route goes to the GDS unchanged. The settings it was run with:
 #   route_repair_setup_moves vt_swap,sizeup,swap,clone,split
 #   route_repair_hold_margin 6
 #   route_repair_neighbour_reach 0 (and 1.0 in the second try)
