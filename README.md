@@ -98,8 +98,9 @@ checks.
   keep clean), LVS (121 shorts) and slew (131 pins), and setup misses by 88.6 ps at SS
   (`runs/signoff_first_pass.rst`). Static drop on VSS is 0.95% against the pipe's 0.6%. The flow's
   extraction now counts the vias and reads the same -88.6 ps. A repair stage on the routed database
-  reaches 0.0 ps setup and +6.0 ps hold before its route, but its incremental route left 32,637 markers
-  against the 1,567 it started from (`runs/pipe_route_repair.rst`), so no level uses it yet.
+  reaches 0.0 ps setup and +6.0 ps hold before its route, but the router then lays every net again, and
+  its first iteration left 32,637 markers as the first pass's did (`runs/pipe_route_repair.rst`), so
+  a repair costs a whole detailed route and no level uses it yet.
 - The top's GDS is its second pass, routed for one iteration on the first-pass pipe's views
   (`runs/top_second_pass.rst`, `runs/signoff_second_pass.rst`). Its sign-off run fails setup by 239.9 ps
   on the residual lanes that cross the pipe row unregistered, hold by 78.1 ps on scan links after
