@@ -30,3 +30,6 @@ top_second_pass_drt,ibc_top,drt,-76.4,-653.3,-72.3,1842,151394,11155.2,"commit 9
 top_variant_place,ibc_top,place,-252.4,-3037.6,,,,9993.9,"commit 4352270; pins of each bus's control together, port registers halfway into a channel; no timing repair at this stage"
 top_variant_grt,ibc_top,grt,-64.8,-892.2,-80.9,3994,,11418.2,"commit 4352270; after the tree -98.7 ps setup, 13,132 hold buffers (limit)"
 pipe_route_repair_neighbours,ibc_pipe,repair,0.0,0.0,6.0,,32680,,"commit 583a3b1; estimate before the route; nets of 8,578 neighbouring cells laid again; stopped in the router's second iteration"
+signoff_second_pass_top,ibc_top,signoff,-239.9,-65970,-78.1,,18515,10857.2,"commit 9527e65 layout; full sign-off run on the first-pass pipe: 10 passed, 9 passing but for stale pending rows; 81,376 router markers; 2,207 shorts; VSS drop 9.37%; 345.3 mW at TT"
+flat_second_pass,both,flat timing,-260.3,-200337,-78.1,,,,"both levels' final netlists and parasitics in sta; shift SS setup -2,692.9 ps on the scan enable"
+pipe_route_repair_changed,ibc_pipe,repair,0.0,0.0,6.0,,32637,,"commit b11a5c6; estimate before the route; the router laid every net again and was stopped in its second iteration"
