@@ -54,7 +54,7 @@ in `signoff/pending`.
 Both cycle figures are scaled by LANES/16, as the plan prescribes for a pipe with fewer lanes. The
 pipe is built with LANES = 8 because that comes nearest the planned cell count, so its raw cycle
 counts are about twice the printed figures. The top's cell count exceeds its estimate mostly
-through the per-pipe prefetch buffers, the bus registers and tracker state (`doc/plan.rst`,
+through the per-pipe prefetch buffers, the bus registers and tracker state (*Rhodolite-IBC plan*,
 Measured results).
 
 ## Using the repository
@@ -96,13 +96,13 @@ checks.
 - The pipe's GDS is its first pass: detailed routing stopped after four of the router's iterations
   with 1,454 markers, so its full sign-off run fails routing, DRC (8 markers in rules that stock blocks
   keep clean), LVS (121 shorts) and slew (131 pins), and setup misses by 88.6 ps at SS
-  (`runs/signoff_first_pass.rst`). Static drop on VSS is 0.95% against the pipe's 0.6%. The flow's
+  (run `signoff_first_pass`). Static drop on VSS is 0.95% against the pipe's 0.6%. The flow's
   extraction now counts the vias and reads the same -88.6 ps. A repair stage on the routed database
   reaches 0.0 ps setup and +6.0 ps hold before its route, but the router then lays every net again, and
-  its first iteration left 32,637 markers as the first pass's did (`runs/pipe_route_repair.rst`), so
+  its first iteration left 32,637 markers as the first pass's did (run `pipe_route_repair`), so
   a repair costs a whole detailed route and no level uses it yet.
 - The top's GDS is its second pass, routed for one iteration on the first-pass pipe's views
-  (`runs/top_second_pass.rst`, `runs/signoff_second_pass.rst`). Its sign-off run fails setup by 239.9 ps
+  (runs `top_second_pass` and `signoff_second_pass`). Its sign-off run fails setup by 239.9 ps
   on the residual lanes that cross the pipe row unregistered, hold by 78.1 ps on scan links after
   hold repair ran out of buffers (the strip's registers spread over 135 ps of clock arrival), routing,
   DRC, LVS, slew, clock-pin slew, port-register skew, and static drop (VSS 9.37% in the band above
