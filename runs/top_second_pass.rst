@@ -79,6 +79,22 @@ setup path runs from ``in_ready[3]``, clocked at 888.7 ps beside the pins (the s
 635 ps), through the inverter after its QN output, which stayed in the strip, back to ``cmd_ready[3]``
 at the north pins.
 
+Detailed route and GDS
+----------------------
+
+One router iteration (0) took 36 minutes and ended with 151,394 markers (198,590 in the first pass),
+most of them M2 to M4 shorts and end-of-line spacing in the strip. The route's extraction, with the
+via resistances, read:
+
+.. code-block:: text
+
+   slow     setup WNS   -76.4  TNS     -653.3  hold WNS   -72.3  hold TNS -59496.9
+   fast     setup WNS   187.3  TNS        0.0  hold WNS   -64.0  hold TNS -136598.6
+
+The repair stage passed the route on unchanged (the top sets none), and the final stage merged the
+first-pass pipe's GDS into the top's. The full sign-off run of this GDS is *Full sign-off run of the
+top, second pass*.
+
 Placement experiments for the next pass
 ---------------------------------------
 
