@@ -50,7 +50,8 @@ What it shows:
 - The crossing is a constraint fault: chain 63 shifts on ``hclk``, but the SDCs timed its two scan
   ports against the core clock. Both SDCs now time ``scan_in[63]`` and ``scan_out[63]`` against the
   AHB clock. ``signoff run --only structure,crossings,constrained,sdc`` on the same database then
-  passes structure and crossings apart from their pending rows (``build/so/top_fix_check``).
+  passes structure apart from its old pending row, and crossings, constrained and sdc, and
+  ``scan_in[63]`` and ``scan_out[63]`` are no longer timed by ``set_max_delay`` alone.
 - Routing, DRC, LVS, most slew misses and the clock-pin slew come from the route that was stopped
   after its first iteration.
 - Setup misses most on the residual lanes, which run from the north pins over the pipe row straight
