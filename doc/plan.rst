@@ -23,7 +23,9 @@ Commands and prefetch items arrive on one shared bus each. The intake takes each
 register right below its pins, and in the next cycle hands the item to a two-entry buffer of pipe
 ``ctu_y mod 4`` in the strip, so the crossing of the pipe row starts at a flop. Each pipe has its own
 registered ready on both buses (``cmd_ready[k]``, ``pf_ready[k]``), which counts an item already held in
-the input register, and the upstream offers an item only to a pipe whose ready is high. A pipe that is
+the input register, and the upstream offers an item only to a pipe whose ready is high. The input
+register keeps a copy of each buffer's occupancy, so the only signal that comes back from the strip
+within a cycle is the ready of the buffer's consumer. A pipe that is
 busy with a 64x64 CU then holds back only its own queue. The bus carries an item every cycle across
 pipes, and one pipe takes at most two items in any three cycles.
 
@@ -844,10 +846,15 @@ The RTL is frozen from commit b63b4f1. Its last changes before the freeze were t
 first full pass called for: the pipe's P8 residual register (bebf30d), ungated input queue entries as
 port registers (92d1e0b), and the top's bus registers and tracker edge stage (bb46eb1 to b008490). From
 the freeze on, an RTL change cites the report, review finding or failing test that needs it, and CI
-runs the bench's coverage (90% of lines and of branches at least) at both levels. One change has
+runs the bench's coverage (90% of lines and of branches at least) at both levels. Two changes have
 been made since: the bus registers take their data in every cycle (561a055), because their valid's
 fan-out to every data flop's enable was the top's only placed path under -30 ps (-248.8 ps from
-``cmd_valid``).
+``cmd_valid``). A second change keeps a copy of each intake buffer's occupancy in the bus register,
+and the ready reads that copy instead of the buffer's next state. The buffer's next state depends on
+the beat held in the bus register in the same cycle, so the ready's path crossed the pipe row there and
+back, and it was the top's worst placed path wherever its flops stood (-758.7 ps beside the pins, run
+``top_second_pass_place``; -252.4 ps halfway into a channel, run ``top_variant_place``). The readies are the same in every
+cycle, so the bench's figures do not change.
 
 The pipe's core is fixed at 107.136 x 214.38 um (die 109.296 x 216.54 um), set at the first full pass
 from 6,908 um2 of placed cells at the planned 47%. After the clock tree the same pipe holds 7,919 um2 of

@@ -25,12 +25,8 @@ module ibc_intake (
   // Input registers beside the pins
   logic [3:0]   cmd_held_valid;
   logic [95:0]  cmd_held;
-  logic [3:0]   cmd_empty;
-  logic [3:0]   cmd_spare_free;
   logic [3:0]   pf_held_valid;
   logic [534:0] pf_held;
-  logic [3:0]   pf_empty;
-  logic [3:0]   pf_spare_free;
 
   ibc_bus_register #(
     .WIDTH    (96),
@@ -43,8 +39,7 @@ module ibc_intake (
     .in_data           (cmd_data),
     .held_valid        (cmd_held_valid),
     .held_data         (cmd_held),
-    .buffer_empty      (cmd_empty),
-    .buffer_spare_free (cmd_spare_free)
+    .buffer_ready      (pipe_cmd_ready)
   );
 
   ibc_bus_register #(
@@ -58,8 +53,7 @@ module ibc_intake (
     .in_data           (pf_data),
     .held_valid        (pf_held_valid),
     .held_data         (pf_held),
-    .buffer_empty      (pf_empty),
-    .buffer_spare_free (pf_spare_free)
+    .buffer_ready      (pipe_pf_ready)
   );
 
   // Buffers beside the pipes
@@ -72,8 +66,6 @@ module ibc_intake (
       .scan_en         (scan_en),
       .in_valid        (cmd_held_valid[k]),
       .in_data         (cmd_held),
-      .empty_next      (cmd_empty[k]),
-      .spare_free_next (cmd_spare_free[k]),
       .out_valid       (pipe_cmd_valid[k]),
       .out_ready       (pipe_cmd_ready[k]),
       .out_data        (pipe_cmd_data[k])
@@ -87,8 +79,6 @@ module ibc_intake (
       .scan_en         (scan_en),
       .in_valid        (pf_held_valid[k]),
       .in_data         (pf_held),
-      .empty_next      (pf_empty[k]),
-      .spare_free_next (pf_spare_free[k]),
       .out_valid       (pipe_pf_valid[k]),
       .out_ready       (pipe_pf_ready[k]),
       .out_data        (pipe_pf_data[k])

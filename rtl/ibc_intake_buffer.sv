@@ -1,9 +1,8 @@
 // Two-entry buffer behind a bus register
 //
 // The head is a fixed register with the spare behind it, as in ibc_skid, but the buffer takes every
-// beat it is sent and has no ready. The bus register in front keeps count and sends a beat only when
-// an entry will be free for it, so we only report what is left free after this cycle (both entries,
-// or the spare).
+// beat it is sent and has no ready. The bus register in front keeps a copy of our occupancy and sends
+// a beat only when an entry will be free for it.
 module ibc_intake_buffer #(
   parameter int WIDTH = 96
 ) (
@@ -13,8 +12,6 @@ module ibc_intake_buffer #(
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
-  output logic             empty_next,
-  output logic             spare_free_next,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -36,8 +33,6 @@ module ibc_intake_buffer #(
   // Occupancy
   assign head_valid_next = head_open ? (spare_valid | in_valid) : 1'b1;
   assign spare_valid_next = head_open ? 1'b0 : (spare_valid | in_valid);
-  assign empty_next = ~head_valid_next;
-  assign spare_free_next = ~spare_valid_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
