@@ -3,15 +3,25 @@
 source flow/load.tcl
 load_checkpoint 5_1_gplace
 
+# The scan enable's buffers, strung along its net by the global placer's repair, give way to
+# a tree by location.
+if {[info exists scan_enable_leaf]} {
+  source flow/scan_enable_tree.tcl
+  puts [build_scan_enable_tree scan_en $scan_enable_buffer $scan_enable_leaf]
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 # Registers that the level keeps beside their ports
 if {[info exists port_registers]} {
   source flow/port_registers.tcl
-  place_port_registers $port_registers
+  place_port_registers $port_registers [expr {[info exists port_register_companions] ? $port_register_companions : {}}]
 }
+
+# The wires are estimated once every cell has its place, so that the repair below sees the
+# moved registers' nets as they now run.
+estimate_parasitics -placement
 
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs

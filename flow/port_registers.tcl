@@ -88,10 +88,11 @@ proc port_register_clear_of_blocks {x y} {
   return $x
 }
 
-proc place_port_registers {patterns} {
+proc place_port_registers {patterns {companion_patterns {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set registers {}
+  set companions {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
@@ -99,9 +100,18 @@ proc place_port_registers {patterns} {
         break
       }
     }
+    foreach pattern $companion_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend companions $inst
+        break
+      }
+    }
   }
   if {[llength $registers] == 0} {
     error "port_registers matched no instance: $patterns"
+  }
+  if {[llength $companions] == 0 && [llength $companion_patterns]} {
+    error "port_register_companions matched no instance: $companion_patterns"
   }
   set core [$block getCoreArea]
 
@@ -204,6 +214,42 @@ proc place_port_registers {patterns} {
     set port_count($name) [llength $xs]
   }
 
+  # A companion is a register that reaches no port but whose state the port registers read,
+  # such as a count that their ready decodes. It goes to the mean place of the port
+  # registers whose cones read it, and its own cone counts as theirs, so that logic shared
+  # between them moves too.
+  foreach companion $companions {
+    set name [$companion getName]
+    set cone($name) [port_register_cone $companion]
+    set readers {}
+    foreach iterm [$companion getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set reader [[$load getInst] getName]
+        foreach register $registers {
+          set register_name [$register getName]
+          if {($reader eq $register_name || $reader in $cone($register_name)) && $register_name ni $readers} {
+            lappend readers $register_name
+          }
+        }
+      }
+    }
+    if {[llength $readers] == 0} {
+      error "$name: no port register reads this companion"
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap reader $readers {lindex $target($reader) 0}]] / double([llength $readers]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap reader $readers {lindex $target($reader) 1}]] / double([llength $readers]))}]
+    set target($name) [list $x $y]
+    set port_count($name) 0
+    set fanout($name) {}
+    dict set members $name 1
+    foreach cell $cone($name) {
+      dict set members $cell 1
+    }
+  }
+  set registers [concat $registers $companions]
+
   # Cone cells that feed only the registers and their cones move with them; logic that
   # anything else also reads stays.
   set changed 1
@@ -236,6 +282,22 @@ proc place_port_registers {patterns} {
     }
   }
 
+  # Buffers that global placement's repair put on the moving cones served the places that
+  # the cones had then, so they go, and the repair after this buffers the nets again.
+  set buffers {}
+  foreach name [dict keys $members] {
+    if {[info exists target($name)]} continue
+    set inst [$block findInst $name]
+    if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+      lappend buffers $name
+      dict unset members $name
+    }
+  }
+  # remove_buffers takes names; with none that it knows, it would remove every buffer.
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+
   # A cone cell goes to the mean place of the registers whose cones hold it.
   set moved 0
   foreach name [dict keys $members] {
@@ -262,5 +324,5 @@ proc place_port_registers {patterns} {
     puts [format "port register %-45s %2d own cone cells, %d output cells, to %.1f %.1f um (mean of %d port pins)" $name $own \
       [llength $fanout($name)] {*}[lmap value $target($name) {expr {$value / double($dbu)}}] $port_count($name)]
   }
-  puts "port registers: [llength $registers], cells moved: $moved"
+  puts "port registers: [llength $registers], cells moved: $moved, buffers removed: [llength $buffers]"
 }

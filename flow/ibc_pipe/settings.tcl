@@ -49,6 +49,9 @@ set m6_strap {width 0.576 spacing 2.0 offset 1.5}
 
 # Placement
 set place_density 0.60
+# The scan enable gets a buffer tree by location, at most 64 sinks a leaf (flow/scan_enable_tree.tcl).
+set scan_enable_leaf 64
+set scan_enable_buffer BUFx12_ASAP7_75t_R
 
 # Clock tree. The banks' clock pins (25 fF each) leave the tree builder's macro tree and
 # get a buffer of their own, driven from the parent of the nearest register leaf.
@@ -61,9 +64,10 @@ set clock_macro_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_size 12
 set clock_cluster_diameter 30
 
-# Timing repair after the tree (ps). The hold margin covers the 4 to 6 ps by which hold
-# inside a block reads worse in flat timing at the top.
-set setup_margin 0
+# Timing repair after the tree (ps). The setup margin is for the routed wire: the first
+# pass read -28.9 ps at global route and -88.6 ps in its sign-off run. The hold margin
+# covers the 4 to 6 ps by which hold inside a block reads worse in flat timing at the top.
+set setup_margin 20
 set hold_margin 10
 
 # Global route. No capacity is held back: the south edge, where every pin leaves, overflowed
@@ -74,9 +78,10 @@ set route_congestion_iterations 20
 
 # Detailed route
 set route_threads 8
-# Each iteration takes 20 to 30 minutes on this pipe (31,919 markers after the first), so the
-# first pass stops after three and goes on to its GDS with what is left.
-set route_end_iteration 3
+# The first four iterations took 19, 26, 24 and 16 minutes at eight threads and left 31,919,
+# 8,794, 7,496 and 1,567 markers (run pipe_first_pass). The router now goes on until no
+# marker is left or 30 iterations have run; the later ones work on the markers' areas alone.
+set route_end_iteration 30
 set route_violations_allowed 1
 
 # Repair on the routed database. Hold at FF missed by 8.6 ps at sign-off on scan links that

@@ -40,6 +40,26 @@ dict with mesh_strap {
   add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $mesh_y
   add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $mesh_x
 }
+# The band above the pipes holds the north ports' buffers and the bus registers. No strap of
+# the M6 pitch falls in it, so its rails met the grid only in the channels, about 120 um
+# apart (VSS drop 9.37% there, run signoff_second_pass_top). It gets a pair of its own.
+set pipe_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $pipe_master} {
+    set pipe_top [expr {max($pipe_top, [[$inst getBBox] yMax])}]
+  }
+}
+dict with north_strap {
+  set low [expr {$pipe_top / double($dbu) + $macro_halo}]
+  set high [expr {[$core yMax] / double($dbu)}]
+  set core_low [expr {[$core yMin] / double($dbu)}]
+  if {$high - $low < 2 * $width + $spacing} {
+    error "the north band ($low to $high um) is too low for a strap pair"
+  }
+  set offset [expr {($low + $high) / 2 - $width - $spacing / 2 - $core_low}]
+  add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing \
+    -pitch [expr {2 * ($high - $core_low)}] -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -66,6 +66,8 @@ set m6_strap {width 0.576 spacing 2.0 pitch 12.0 offset 1.5}
 # M7 straps cross the pipes' M6 pins and take 6% of the M7 tracks that the buses over the
 # pipes need.
 set m7_strap {width 0.544 spacing 9.456 pitch 20.0 offset 5.0}
+# One M6 pair in the band above the pipes, centred in it
+set north_strap {width 0.576 spacing 0.5}
 set mesh_strap {width 1.6 pitch 10.0}
 set bump_pitch 50.0
 set bump_size 16.0
@@ -73,16 +75,26 @@ set bump_origin 25.0
 
 # Placement
 set place_density 0.62
+# The scan enable gets a buffer tree by location, at most 64 sinks a leaf (flow/scan_enable_tree.tcl).
+set scan_enable_leaf 64
+set scan_enable_buffer BUFx12_ASAP7_75t_R
 # The shared buses' per-pipe ready and valid flops read the pipe-select bits at the north
-# pins and the intake buffers' state in the strip in one cycle. Left to the timing-driven
-# placer, they went to the strip and missed by 216 ps on the pins' side (run
-# top_placement_bus_registers), so they and their own decode are put beside the pins.
+# pins in one cycle. Left to the timing-driven placer, they went to the strip and missed by
+# 216 ps on the pins' side (run top_placement_bus_registers), so they and their own decode
+# are put beside the pins. So are the select bits' data registers: the timing-driven placer
+# drew them toward the intake buffers, and the buffers on the select bits' nets stayed with
+# them, 375 ps of the ready's path (run top_intake_copy_place). With every data register
+# beside the pins, the north band had no room left (DPL-0036).
 set port_registers {u_intake.u_cmd_register.in_ready* u_intake.u_cmd_register.held_valid*
-  u_intake.u_pf_register.in_ready* u_intake.u_pf_register.held_valid*}
-# Beside the pins, the ready flop's path from the valid flop through the intake buffers'
-# next state and back crossed the pipe row twice (-580 ps placed, run top_second_pass), so
-# both go halfway, into the channel between the middle pipes.
-set port_register_pull 0.5
+  u_intake.u_pf_register.in_ready* u_intake.u_pf_register.held_valid*
+  u_intake.u_cmd_register.held_data??9??$_* u_intake.u_cmd_register.held_data??10??$_*
+  u_intake.u_pf_register.held_data??528??$_* u_intake.u_pf_register.held_data??529??$_*}
+# The readies decode the copies of the intake buffers' occupancy, which reach no port. Left
+# where global placement put them, in the strip, that shared decode made the path from the
+# held beat to the ready cross the pipe row twice even with the registers beside the pins
+# (-606.7 ps placed, run top_intake_copy_place), so the copies go with the readies, and the
+# only path back from the strip is the consumers' ready.
+set port_register_companions {u_intake.u_cmd_register.occupancy* u_intake.u_pf_register.occupancy*}
 # Both resets have set_max_delay bounds and no input delay.
 set async_inputs {rst_n hresetn}
 # The placed top's congestion is read after a few of the router's extra iterations.
