@@ -218,6 +218,13 @@ report_tns -digits 1 >> $out/reports/cts_before_repair.rpt
 report_worst_slack -min -digits 1 >> $out/reports/cts_before_repair.rpt
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# A level may free delay cells for hold repair, which the kit's bars on *xp* cells keep out
+# of every other step.
+if {[info exists hold_delay_cells]} {
+  foreach cell $hold_delay_cells {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
 # Hold repair stops at the resizer's buffer limit (RSZ-0060) with misses left. The stage
 # then goes on with them, reported, since the routed repair judges hold again on extracted
 # parasitics.

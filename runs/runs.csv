@@ -33,3 +33,8 @@ pipe_route_repair_neighbours,ibc_pipe,repair,0.0,0.0,6.0,,32680,,"commit 583a3b1
 signoff_second_pass_top,ibc_top,signoff,-239.9,-65970,-78.1,,18515,10857.2,"commit 9527e65 layout; full sign-off run on the first-pass pipe: 10 passed, 9 passing but for stale pending rows; 81,376 router markers; 2,207 shorts; VSS drop 9.37%; 345.3 mW at TT"
 flat_second_pass,both,flat timing,-260.3,-200337,-78.1,,,,"both levels' final netlists and parasitics in sta; shift SS setup -2,692.9 ps on the scan enable"
 pipe_route_repair_changed,ibc_pipe,repair,0.0,0.0,6.0,,32637,,"commit b11a5c6; estimate before the route; the router laid every net again and was stopped in its second iteration"
+top_intake_copy_place,ibc_top,place,-606.7,-6519.4,-33.0,,,9834.0,"commit c9a8f84 RTL; ready and valid flops beside the pins; occupancy copies and their decode left in the strip"
+top_intake_copy_place_pull,ibc_top,place,-268.9,-2718.8,-33.0,,,9835.4,"commit c9a8f84 RTL; as above, pulled halfway into the channel"
+top_intake_companions_place,ibc_top,place,-422.8,-7424.4,-33.0,,,9834.0,"copies moved with the readies; select bits' buffers left in the strip; wires estimated before the moves"
+top_intake_all_data,ibc_top,place,,,,,,,"every data register beside its pin: DPL-0036 in the north band"
+top_third_pass_place_trial,ibc_top,place,-35.5,-134.7,-33.0,,,9903.5,"commit d28c571 settings; select bits' data registers at the pins; 51 buffers on moved cones removed"

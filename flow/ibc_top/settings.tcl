@@ -83,7 +83,7 @@ set scan_enable_buffer BUFx12_ASAP7_75t_R
 # 216 ps on the pins' side (run top_placement_bus_registers), so they and their own decode
 # are put beside the pins. So are the select bits' data registers: the timing-driven placer
 # drew them toward the intake buffers, and the buffers on the select bits' nets stayed with
-# them, 375 ps of the ready's path (run top_intake_copy_place). With every data register
+# them, 375 ps of the ready's path (run top_intake_companions_place). With every data register
 # beside the pins, the north band had no room left (DPL-0036).
 set port_registers {u_intake.u_cmd_register.in_ready* u_intake.u_cmd_register.held_valid*
   u_intake.u_pf_register.in_ready* u_intake.u_pf_register.held_valid*
@@ -124,6 +124,10 @@ set clock_block_pins {ibc_pipe clk}
 set clock_block_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx12_ASAP7_75t_L
 set clock_delay_stages 5
+# Hold repair ran out of buffers at 13,281 with -50.1 ps left (run top_second_pass_cts), and
+# hold missed by 78.1 ps at sign-off. The kit's delay cells, barred with every *xp* cell,
+# give several times a buffer's delay for their area, so hold repair may use them here.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The net from the port buffer to the four blocks' buffers needs repeaters: alone it gave 280
 # ps of slew at TT at the outer blocks (run top_first_pass). Three for each block, about 60
 # um apart for the outer ones.
