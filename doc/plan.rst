@@ -413,6 +413,14 @@ eight. The synthesized levels have far more, so the chain counts were set from t
 The ``hclk`` flops of the AHB front end sit on chain 63 of their own, which shifts on ``scan_hclk``,
 so that no chain crosses between clock domains. At 10 ns a full chain of 800 shifts in 8 us.
 
+The scan enable reaches every scan flop and clock gate, 8,670 sinks in a pipe and 12,729 at the top.
+Its setup counts only at the shift period, so the flow leaves it out of timing, and the repair inside
+global placement then strung its buffers along the net: up to 77 in series in the pipe and 46 at the
+top, 9.3 ns through both levels in flat timing (run ``flat_second_pass``). At placement the flow now
+takes those buffers out and builds a tree by location (``flow/scan_enable_tree.tcl``): the sinks are
+split in four at their median x and y until a group holds at most 64, and each group gets a buffer.
+In the pipe that is 341 buffers and five levels (commit d28c571).
+
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``ibc_clock_gate``, with ``scan_en`` on the
 test enable, so every gated flop shifts in mode ``shift``. Gates are placed on register groups that
 load on an enable, such as the window data registers of an idle plane, the lanes' residual register

@@ -79,9 +79,11 @@ set route_congestion_iterations 20
 # Detailed route
 set route_threads 8
 # The first four iterations took 19, 26, 24 and 16 minutes at eight threads and left 31,919,
-# 8,794, 7,496 and 1,567 markers (run pipe_first_pass). The router now goes on until no
-# marker is left or 30 iterations have run; the later ones work on the markers' areas alone.
-set route_end_iteration 30
+# 8,794, 7,496 and 1,567 markers (run pipe_first_pass). With the scan-enable tree the router
+# left 31,069, 7,945, 6,503, 738, 188, 78, 57, 53, 53 and 10 markers in its first ten
+# iterations (about 110 minutes), then 9 in each of the next nine, until the machine ran out
+# of memory in the nineteenth (run pipe_third_pass_route). So the route stops after ten.
+set route_end_iteration 9
 set route_violations_allowed 1
 
 # Repair on the routed database. Hold at FF missed by 8.6 ps at sign-off on scan links that
