@@ -38,3 +38,8 @@ top_intake_copy_place_pull,ibc_top,place,-268.9,-2718.8,-33.0,,,9835.4,"commit c
 top_intake_companions_place,ibc_top,place,-422.8,-7424.4,-33.0,,,9834.0,"copies moved with the readies; select bits' buffers left in the strip; wires estimated before the moves"
 top_intake_all_data,ibc_top,place,,,,,,,"every data register beside its pin: DPL-0036 in the north band"
 top_third_pass_place_trial,ibc_top,place,-35.5,-134.7,-33.0,,,9903.5,"commit d28c571 settings; select bits' data registers at the pins; 51 buffers on moved cones removed"
+top_third_pass_place,ibc_top,place,-35.5,-134.7,-33.0,2243,,9903.5,"commit e1d9da5; RTL of commit c9a8f84; first-pass pipe views; scan-enable tree; bus control registers and the occupancy copies at the pins; overflow after five extra iterations"
+top_third_pass_cts,ibc_top,cts,-17.1,-77.0,-76.5,,,11170.7,"commit e1d9da5; 8,167 HB4 hold cells; hold repair unable to meet its margin (RSZ-0064); FF hold -118.5 ps on the select bits' input registers, whose clock arrives 176 ps after the mean"
+top_third_pass_grt,ibc_top,grt,-90.8,-9895.1,-227.3,2833,,11170.7,"commit e1d9da5; placement parasitics after the route; FF hold -257.9 ps; M6 overflow 2,164"
+top_third_pass_drt,ibc_top,drt,-64.4,-391.7,-87.2,2833,150767,11170.7,"commit e1d9da5; one router iteration (57,744 markers in its report); extracted; FF hold -75.6 ps"
+pipe_third_pass_route,ibc_pipe,drt,,,,0,9,7830.6,"commit d28c571; scan-enable tree, setup margin 20; after the tree +4.5 ps setup and +10.3 ps hold, global route -15.5 ps; markers 31,069 -> 7,945 -> 6,503 -> 738 -> 188 -> 78 -> 57 -> 53 -> 53 -> 10 -> 9 (x9); killed by the kernel for memory in iteration 19"

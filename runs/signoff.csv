@@ -15,16 +15,16 @@ ibc_pipe,timed_endpoints,36938
 ibc_pipe,wire_length_um,474777
 ibc_top,bench_cmd_latency,9
 ibc_top,bench_ctu_cycles,341
-ibc_top,cell_area_um2,10857.2
+ibc_top,cell_area_um2,10872.7
 ibc_top,core_area_um2,136957
 ibc_top,die_area_um2,138772
-ibc_top,excepted_endpoints,644
+ibc_top,excepted_endpoints,636
 ibc_top,exceptions,18
-ibc_top,hold_slack_ns,-0.078051
+ibc_top,hold_slack_ns,-0.111212
 ibc_top,max_delays_ns,13.443
 ibc_top,period_ns,0.943
-ibc_top,power_mw,345.317
-ibc_top,setup_slack_ns,-0.239877
-ibc_top,synth_cells,39430
-ibc_top,timed_endpoints,62982
-ibc_top,wire_length_um,1.69708e+06
+ibc_top,power_mw,345.114
+ibc_top,setup_slack_ns,-0.253897
+ibc_top,synth_cells,39420
+ibc_top,timed_endpoints,63046
+ibc_top,wire_length_um,1.68514e+06
