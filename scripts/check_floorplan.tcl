@@ -334,7 +334,8 @@ result layers [expr {$top_routing_layer eq $limit_layer && [lindex [split $signa
   "signal $signal_layers, clock $clock_layers, limit $limit_layer, supply up to $supply_layer, $above shapes above them"
 
 # Scan chains, traced from each scan_in through SI and QN to its scan_out. Repair may have
-# put buffers anywhere along a chain, so each hop looks through buffers.
+# put buffers anywhere along a chain, so each hop looks through buffers, the kit's delay
+# cells (HB*, which hold repair may use) among them.
 proc reach {net} {
   set nets [list $net]
   set loads {}
@@ -345,7 +346,7 @@ proc reach {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend loads $iterm
