@@ -193,22 +193,25 @@ Sign-off status
 ---------------
 
 The design is not signed off. No level has passed the sign-off command. Both levels have a GDS whose
-detailed route was stopped with markers left: the pipe's first pass and the top's second pass, built on
+detailed route was stopped with markers left: the pipe's first pass and the top's third pass, built on
 that pipe. The pipe's full sign-off run fails routing, DRC, LVS, slew, static drop on VSS and setup at
-the slow corner. The top's fails setup (-239.9 ps at SS on the residual lanes) and hold (-78.1 ps at FF),
-routing, DRC, LVS, slew, clock-pin slew, port-register skew and static drop (VSS 9.37%), and its levels
-check waits on the pipe (see the plan's Measured results). Flat timing across both levels fails in
-both modes; in shift mode the scan enable is a chain of buffers at both levels (9.3 ns). Still to come
-are the finished routes, timing closure and sign-off of both levels on the stock kit, then the ECO for
-the late kit update and sign-off on the updated kit.
+the slow corner. The top's fails setup (-253.9 ps at SS, over nets that its one-iteration route left
+long) and hold (-111.2 ps at FF on the inputs of the registers beside the north pins), routing, DRC,
+LVS, slew, clock-pin slew, port-register skew and static drop (VSS 12.07%), and its levels check waits
+on the pipe (see the plan's Measured results). Flat timing across both levels fails in the functional
+mode and on hold in shift mode. The scan enable is a buffer tree at the top since the third pass,
+and shift setup passes; the first-pass pipe inside still has its enable's buffers strung along the
+net. Still to come are the finished routes, timing closure and sign-off of both levels on the stock
+kit, then the ECO for the late kit update and sign-off on the updated kit.
 
 For the block's clock: the top hangs each pipe's clock pin from the port buffer through three repeaters
 and a buffer beside the pin, and its own registers from a chain of delay stages, so that both are
-clocked about together. At SS the pipes' clock pins saw 159 to 210 ps after the tree (run
-top_second_pass), the top's registers 603 to 738 ps on the final database, and each pipe's registers
-about 390 ps more than its pin. The port budgets above count from the mean clock arrival at the top's
-registers, which the sign-off run put at 628 ps at SS, 470 ps at TT and 380 ps at FF after the ``clk``
-pin (run signoff_second_pass).
+clocked about together. On the third pass's final database the top's registers saw 591 to 802 ps at SS
+(mean 677 ps), 439 to 632 ps at TT (mean 506 ps) and 351 to 535 ps at FF (mean 409 ps) after the
+``clk`` pin, and each pipe's registers about 390 ps more than its pin (run top_third_pass, the flow's
+clock report). The port budgets above count from the mean clock arrival at the top's registers, which
+the sign-off run put at 637 ps at SS (run signoff_third_pass). The registers beside the north pins
+are clocked about 120 ps after that mean.
 
 The worst CTU meets its limit at the 8 lanes we build only through the scaling by 8/16.
 Views delivered before sign-off are provisional.

@@ -915,22 +915,26 @@ totals, macros included.
      - 0 or more
      - -216.3 ps after placement (ideal clocks), -116.7 ps after the tree (estimate, trial pipe views);
        on the routed pipe's views -202.2 ps after the tree, -239.9 ps in the sign-off run after one
-       router iteration; the placement variant -98.7 ps after the tree
+       router iteration; the placement variant -98.7 ps after the tree. Third pass, on the intake's
+       occupancy copies: -35.5 ps after placement, -17.1 ps after the tree, -253.9 ps in the sign-off
+       run after one router iteration
      - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``,
-       ``signoff_second_pass``
+       ``signoff_second_pass``, ``top_third_pass``, ``signoff_third_pass``
    * - Global-route overflow, ``ibc_top``
      - 0
      - 2,105 in the placement stage's route, 4,295 after the tree with the clock nets' rules off
-       (first pass), 1,842 (second pass), 3,994 (placement variant)
-     - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``
+       (first pass), 1,842 (second pass), 3,994 (placement variant), 2,833 (third pass, 2,164 of it
+       on M6 over the middle pipes)
+     - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``, ``top_third_pass``
    * - Clock-pin slew at registers and macros, typical
      - 60 ps at most
-     - pipe 40.4 ps, top 239.6 ps (sign-off runs)
-     - ``signoff_first_pass``, ``signoff_second_pass``
+     - pipe 40.4 ps, top 239.6 ps (second pass), 242.2 ps (third pass) (sign-off runs)
+     - ``signoff_first_pass``, ``signoff_second_pass``, ``signoff_third_pass``
    * - Hold WNS, FF, both levels
      - 0 or more
-     - pipe -8.6 ps, top -78.1 ps, both on scan links (sign-off runs); flat -78.1 ps
-     - ``signoff_first_pass``, ``signoff_second_pass``
+     - pipe -8.6 ps, top -78.1 ps, both on scan links (sign-off runs); flat -78.1 ps. Third pass of
+       the top: -111.2 ps on the inputs of the registers beside the north pins; flat -123.6 ps
+     - ``signoff_first_pass``, ``signoff_second_pass``, ``signoff_third_pass``
    * - ``FIGURE ctu_cycles`` (``workload``)
      - 384 at most
      - 341 (681 raw)
@@ -981,20 +985,24 @@ totals, macros included.
      - ``signoff_first_pass``
    * - Routing, DRC and LVS, top
      - sign-off
-     - 81,376 router markers, 18,515 DRC markers, 2,207 shorts (one router iteration)
-     - ``signoff_second_pass``
+     - second pass 81,376 router markers, 18,515 DRC markers, 2,207 shorts; third pass 125,735,
+       19,082 and 1,980 (one router iteration each)
+     - ``signoff_second_pass``, ``signoff_third_pass``
    * - Static IR drop, pipe and top
      - 0.6% and 2.4%
-     - pipe VDD passes, VSS 0.95%; top VDD 3.97%, VSS 9.37%
-     - ``signoff_first_pass``, ``signoff_second_pass``
+     - pipe VDD passes, VSS 0.95%; top VDD 3.97%, VSS 9.37% (second pass), VSS 12.07% in the strip's
+       top row (third pass, with an M6 pair over the north band)
+     - ``signoff_first_pass``, ``signoff_second_pass``, ``signoff_third_pass``
    * - Power, whole block at TT
      - none set
      - 345.3 mW, 317.4 mW of it in the pipes and line memories (typical-only SRAM views)
      - ``signoff_second_pass``
    * - Flat timing, both levels' final netlists
      - 0 or more
-     - func: setup -260.3 ps at SS, hold -78.1 ps at FF; shift: setup -2,692.9 ps at SS
-     - ``signoff_second_pass``
+     - second pass func: setup -260.3 ps at SS, hold -78.1 ps at FF; shift: setup -2,692.9 ps at SS.
+       Third pass (scan-enable tree at the top): func setup -583.6 ps at SS, hold -123.6 ps at FF;
+       shift setup +3,012.9 ps at SS, hold -118.9 ps at FF
+     - ``signoff_second_pass``, ``top_third_pass``
    * - Banned instances after the ECO, each level
      - 0
      - not measured, the ECO has not run

@@ -44,7 +44,7 @@ Setup repair stopped at -14.8 ps on a prefetch data register (RSZ-0062). Hold re
 RSZ-0064 (unable to repair within its margin). The worst hold paths are the inputs of the select
 bits' data registers beside the north pins: their clock arrives at 494 ps at FF against the mean
 arrival of 318.6 ps that the port budgets count from, so an input with no delay of its own misses by
-118.5 ps, and the delay that would mend it is not available to setup. The north band is the farthest
+118.5 ps. The north band is the farthest
 point of the register tree from its root in the strip. A tree that reaches the north band earlier is
 open.
 
@@ -77,6 +77,33 @@ that the flow writes. The route's extraction read SS setup -64.4 ps and hold -87
 
 Clock network on the final database (flow's clock report, extracted): worst clock-pin slew 242.2 ps
 at TT, on an intake buffer's register.
+
+Own checks
+----------
+
+On the final databases of this top and the first-pass pipe (``make -k own-flat-timing``,
+``own-targets-ibc_top``, ``scan-shift-ibc_top`` and ``four-state-ibc_top``, with ``PIPE_DIR``,
+``BLOCK_VIEWS`` and ``PIPE_NETLIST`` naming the first-pass pipe):
+
+.. code-block:: text
+
+   flat func slow:  setup WNS -583.6 TNS -205031.9, hold WNS -97.5 TNS -3512.4 (ps): FAIL
+   flat func fast:  setup WNS -231.8 TNS -683.5, hold WNS -123.6 TNS -23398.4 (ps): FAIL
+   flat shift slow: setup WNS 3012.9 TNS 0.0, hold WNS -98.6 TNS -3522.7 (ps): FAIL
+   flat shift fast: setup WNS 4649.9 TNS 0.0, hold WNS -118.9 TNS -23285.8 (ps): FAIL
+   FAIL  utilization    strip 43.4% (9209 of 21223 um2), band 28% to 43%
+   PASS  scan           chains of 779 778 ... 78 765 flops, limit 800
+   PASS  slvt           2.8% (1814 of 64799 cells), limit 35%
+   PASS  channels       edge to edge 0.00 6.89 10.80 10.80 10.80 6.89 0.00 um, limit 12.0 um
+   scan_shift ibc_top: PASS (300 s), 12,514 scan flops of the top and 8,424 of each pipe on 65 chains
+   four_state ibc_top: PASS (60 s)
+
+Shift setup, which missed by 2,692.9 ps in the second pass on the scan enable's strung buffers, now
+passes. The scan check first failed here: the chain tracer looked through BUF* cells only and found
+33 of 12,514 flops on chains, since hold repair had put delay cells on the scan links. It now looks
+through the kit's delay cells too (commit 3ff148a), and the scan shift simulation flushes every chain.
+The top's clock arrivals on the final database (flow's clock report, SS): 591.2 to 802.2 ps over
+12,438 registers (mean 676.7 ps).
 
 Sign-off
 --------

@@ -8,17 +8,19 @@ boundary-strength inputs for deblocking and holds the AHB-Lite configuration reg
 
 ![Routed top level](runs/ibc_top_routed.png)
 
-The top level's second pass (run `top_second_pass`, commit 9527e65) as routed, without the M8 and M9
-mesh: four pipes in a row, the line memories upright at the two ends, the strip along the south edge,
-and the command and prefetch buses on M7 from the north pins down over the middle pipes.
+The top level's third pass (run `top_third_pass`, layout of commit e1d9da5) as routed, without the
+M8 and M9 mesh: four pipes in a row, the line memories upright at the two ends, the strip along the
+south edge, and the command and prefetch buses on M7 from the north pins down over the middle pipes.
 
 **Status: not signed off.** The RTL is complete at full size and frozen, with a reference model, a
-self-checking testbench and two Murphi models, and the bench passes at both levels. Both levels have
-a GDS and a full sign-off run, each with detailed routing cut short: the pipe's first pass
-(`SIGNOFF FAIL`, 21 checks passed) and the top's second pass on that pipe (`SIGNOFF FAIL`, 10 checks
-passed, and nine more that pass once their stale pending rows are gone). Flat timing, scan shift,
-four-state and target checks have run on both levels' final netlists. What is open is listed below and
-in `signoff/pending`.
+self-checking testbench and two Murphi models, and the bench passes at both levels. One RTL change
+since the freeze, which the top's placed timing called for, makes the intake's readies read a copy
+of the buffers' occupancy (commit c9a8f84). Both levels are placed within the target of about -47 ps
+at SS: the pipe at -29.5 ps, the top at -35.5 ps. Both levels have a GDS and a full sign-off run,
+each with detailed routing cut short: the pipe's first pass (`SIGNOFF FAIL`, 21 checks passed) and
+the top's third pass on that pipe (`SIGNOFF OPEN`, 21 checks passed, every failing check under a
+pending row). Flat timing, scan shift, four-state and target checks have run on the final netlists.
+What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -30,12 +32,12 @@ in `signoff/pending`.
 | Top's own cells | 15,000 planned, 30,000 ceiling | 39,436, macros included | flow synthesis, commit 561a055 |
 | Pipe utilization | 47% | 49.1% placed, 54.5% after the clock tree | `pipe_first_pass` run 2 |
 | Top channels | at most 12 um | 10.8 um | `top_second_pass` (targets on the final database) |
-| Top strip utilization | 28% to 43% | 43.8% on the final database | `top_second_pass` |
-| SLVT share | at most 35% | pipe 6.1% routed, top 2.9% routed | `signoff_first_pass`, `top_second_pass` |
-| Scan chains | at most 800 flops | pipe 12 x 702, top 16 chains of at most 778 on clk, 1 x 78 on hclk | placement runs |
+| Top strip utilization | 28% to 43% | 43.4% on the final database | `top_third_pass` |
+| SLVT share | at most 35% | pipe 6.1% routed, top 2.8% routed | `signoff_first_pass`, `top_third_pass` |
+| Scan chains | at most 800 flops | pipe 12 x 702, top 16 chains of at most 779 on clk, 1 x 78 on hclk | `signoff_first_pass`, `top_third_pass` (targets on the final databases) |
 | Placed setup at SS, pipe | about -47 ps | -29.5 ps (ideal clocks) | `pipe_first_pass` run 2 |
 | Setup and hold at SS after the tree, pipe | 0 | +0.1 ps and +11.6 ps | `pipe_first_pass` run 2 |
-| Placed setup at SS, top | about -47 ps | -216.3 ps (trial pipe views); on the routed pipe's views -252.4 ps before repair and -98.7 ps after the tree, with the bus control flops in a channel | `top_placement_bus_registers`, `top_second_pass` (variant, commit 4352270) |
+| Placed setup at SS, top | about -47 ps | -35.5 ps (ideal clocks, routed first-pass pipe's views); -17.1 ps after the tree | `top_third_pass`, commit e1d9da5 |
 | Line and branch coverage | 90% | top 99.75% and 99.28%, pipe 100% and 100% | CI trial on commit 4f5e46b |
 | Mutants caught, all and control | 85% and 70% | top 90% and 85%, pipe 93.3% and 70% | CI trial on commit 4f5e46b |
 | Setup and hold after routing, pipe (sign-off) | 0 | -88.6 ps at SS, -8.6 ps at FF | `signoff_first_pass`, commit d8efcf9 |
@@ -43,13 +45,13 @@ in `signoff/pending`.
 | Clock-pin slew at TT, pipe | 60 ps | 40.4 ps | `signoff_first_pass` |
 | Routing, DRC, LVS, pipe | clean | 1,454 router markers, 8 DRC markers, 121 shorts | `signoff_first_pass` |
 | Power, pipe at TT | none set | 76.3 mW (60.1 mW in the banks) | `signoff_first_pass` |
-| Setup and hold after routing, top (sign-off) | 0 | -239.9 ps at SS, -78.1 ps at FF | `signoff_second_pass`, commit 9527e65 |
-| Routing, DRC, LVS, top | clean | 81,376 router markers, 18,515 DRC markers, 2,207 shorts (one router iteration) | `signoff_second_pass` |
-| Static IR drop, top | 2.4% | VDD 3.97%, VSS 9.37% | `signoff_second_pass` |
-| Clock-pin slew at TT, top | 60 ps | 239.6 ps | `signoff_second_pass` |
-| Power, whole block at TT | none set | 345.3 mW (317.4 mW in the pipes and line memories) | `signoff_second_pass` |
-| Flat timing across both levels | 0 | func: -260.3 ps setup at SS, -78.1 ps hold at FF; shift: -2,692.9 ps setup at SS | `signoff_second_pass` |
-| Scan shift and four-state simulation | pass | pass at both levels (top: 65 chains through four pipes) | `signoff_first_pass`, `signoff_second_pass` |
+| Setup and hold after routing, top (sign-off) | 0 | -253.9 ps at SS, -111.2 ps at FF | `signoff_third_pass`, commit e1d9da5 |
+| Routing, DRC, LVS, top | clean | 125,735 router markers, 19,082 DRC markers, 1,980 shorts (one router iteration) | `signoff_third_pass` |
+| Static IR drop, top | 2.4% | VDD 3.97%, VSS 12.07% | `signoff_third_pass` |
+| Clock-pin slew at TT, top | 60 ps | 242.2 ps | `signoff_third_pass` |
+| Power, whole block at TT | none set | 345.1 mW (pipes counted at 76.3 mW each) | `signoff_third_pass` |
+| Flat timing across both levels | 0 | func: -583.6 ps setup at SS, -123.6 ps hold at FF; shift: setup +3,012.9 ps at SS, hold -118.9 ps at FF | `top_third_pass` on the first-pass pipe |
+| Scan shift and four-state simulation | pass | pass at both levels (top: 65 chains through four pipes) | `signoff_first_pass`, `top_third_pass` |
 
 Both cycle figures are scaled by LANES/16, as the plan prescribes for a pipe with fewer lanes. The
 pipe is built with LANES = 8 because that comes nearest the planned cell count, so its raw cycle
@@ -101,16 +103,18 @@ checks.
   reaches 0.0 ps setup and +6.0 ps hold before its route, but the router then lays every net again, and
   its first iteration left 32,637 markers as the first pass's did (run `pipe_route_repair`), so
   a repair costs a whole detailed route and no level uses it yet.
-- The top's GDS is its second pass, routed for one iteration on the first-pass pipe's views
-  (runs `top_second_pass` and `signoff_second_pass`). Its sign-off run fails setup by 239.9 ps
-  on the residual lanes that cross the pipe row unregistered, hold by 78.1 ps on scan links after
-  hold repair ran out of buffers (the strip's registers spread over 135 ps of clock arrival), routing,
-  DRC, LVS, slew, clock-pin slew, port-register skew, and static drop (VSS 9.37% in the band above
-  the pipes). Its placed setup is outside the target of about -47 ps: the bus registers' ready flop
-  reads the intake buffers' next state, which depends on the beat held in the same cycle, so beside the
-  pins or in a channel one path crosses the pipe row inside the cycle.
-- Flat timing across both levels fails in every mode and corner; in shift mode the scan enable runs
-  through 46 buffers strung one after another at the top and 68 in the pipe.
+- The top's GDS is its third pass, routed for one iteration on the first-pass pipe's views
+  (runs `top_third_pass` and `signoff_third_pass`). Its sign-off run fails setup by 253.9 ps at SS
+  over nets that the one-iteration route left long, hold by 111.2 ps at FF on the inputs of the
+  registers beside the north pins, routing, DRC, LVS, slew, clock-pin slew, port-register skew
+  (119.6 ps: the north band is the farthest point of the register tree) and static drop (VSS 12.07%
+  in the strip's top row below the pipes). Its levels check fails while the pipe inside is the
+  first pass. Hold repair after the tree now uses the kit's delay cells (8,167 of them, where the
+  second pass ran out of buffers at 13,281) and stops with -76.5 ps left at SS (RSZ-0064).
+- Flat timing across both levels fails in the functional mode (setup -583.6 ps at SS on a long net
+  into a pipe, hold -123.6 ps at FF) and on hold in shift mode. The scan enable is now a buffer tree at
+  placement, and shift setup passes with 3,012.9 ps to spare (it missed by 2,692.9 ps with the
+  buffers strung along the net); the pipe inside is still the first-pass pipe with its string.
 - The pipe holds 54.5% of its free core after the clock tree against the planned 47%, because of
   5,716 hold buffers on the banks' inputs. Its outline was kept for these passes.
 - The late kit update is written (`flow/kit_update.py`, `flow/eco.tcl`, `signoff/ibc_*_eco.toml`)
