@@ -193,9 +193,10 @@ Sign-off status
 ---------------
 
 The design is not signed off. No level has passed the sign-off command. Both levels have a GDS whose
-detailed route was stopped with markers left: the pipe's first pass and the top's third pass, built on
-that pipe. The pipe's full sign-off run fails routing, DRC, LVS, slew, static drop on VSS and setup at
-the slow corner. The top's fails setup (-253.9 ps at SS, over nets that its one-iteration route left
+detailed route was stopped with markers left: the pipe's third pass (10 router markers) and the top's
+third pass, built on the pipe's first pass. The pipe's full sign-off run fails routing, LVS (one short),
+slew, static drop on VSS (0.94%), setup at the slow corner (-63.7 ps) and hold at the fast one
+(-6.7 ps); its DRC is clean. The top's fails setup (-253.9 ps at SS, over nets that its one-iteration route left
 long) and hold (-111.2 ps at FF on the inputs of the registers beside the north pins), routing, DRC,
 LVS, slew, clock-pin slew, port-register skew and static drop (VSS 12.07%), and its levels check waits
 on the pipe (see the plan's Measured results). Flat timing across both levels fails in the functional

@@ -909,8 +909,10 @@ totals, macros included.
    * - Setup WNS, ``func``, SS, ``ibc_pipe``
      - 0 or more
      - -29.5 ps after placement (ideal clocks), +0.1 ps after the tree, -28.9 ps at global route,
-       -88.6 ps in the sign-off run on the partly routed pipe
-     - ``pipe_first_pass``, ``signoff_first_pass``
+       -88.6 ps in the sign-off run on the partly routed pipe. Third pass (scan-enable tree, setup
+       margin 20 ps, ten router iterations): +4.5 ps after the tree, -15.5 ps at global route,
+       -63.7 ps in its sign-off run
+     - ``pipe_first_pass``, ``signoff_first_pass``, ``pipe_third_pass``
    * - Setup WNS, ``func``, SS, ``ibc_top``
      - 0 or more
      - -216.3 ps after placement (ideal clocks), -116.7 ps after the tree (estimate, trial pipe views);
@@ -973,12 +975,13 @@ totals, macros included.
      - ``signoff_first_pass``, ``signoff_second_pass``
    * - Routing, DRC and LVS, pipe
      - sign-off
-     - 1,454 router markers, 8 DRC markers, 121 shorts (routing stopped after four iterations)
-     - ``signoff_first_pass``
+     - first pass 1,454 router markers, 8 DRC markers, 121 shorts (four router iterations); third
+       pass 10 router markers, DRC clean, 1 short (ten iterations)
+     - ``signoff_first_pass``, ``pipe_third_pass``
    * - Setup and hold after routing, pipe
      - 0
-     - -88.6 ps at SS, -8.6 ps at FF
-     - ``signoff_first_pass``
+     - first pass -88.6 ps at SS, -8.6 ps at FF; third pass -63.7 ps at SS, -6.7 ps at FF
+     - ``signoff_first_pass``, ``pipe_third_pass``
    * - Power, pipe at TT
      - none set
      - 76.3 mW, 60.1 mW of it in the banks (estimate, typical-only SRAM view)
@@ -990,7 +993,7 @@ totals, macros included.
      - ``signoff_second_pass``, ``signoff_third_pass``
    * - Static IR drop, pipe and top
      - 0.6% and 2.4%
-     - pipe VDD passes, VSS 0.95%; top VDD 3.97%, VSS 9.37% (second pass), VSS 12.07% in the strip's
+     - pipe VDD passes, VSS 0.95% (0.94% on the third pass); top VDD 3.97%, VSS 9.37% (second pass), VSS 12.07% in the strip's
        top row (third pass, with an M6 pair over the north band)
      - ``signoff_first_pass``, ``signoff_second_pass``, ``signoff_third_pass``
    * - Power, whole block at TT

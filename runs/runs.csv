@@ -45,3 +45,5 @@ top_third_pass_drt,ibc_top,drt,-64.4,-391.7,-87.2,2833,150767,11170.7,"commit e1
 pipe_third_pass_route,ibc_pipe,drt,,,,0,9,7830.6,"commit d28c571; scan-enable tree, setup margin 20; after the tree +4.5 ps setup and +10.3 ps hold, global route -15.5 ps; markers 31,069 -> 7,945 -> 6,503 -> 738 -> 188 -> 78 -> 57 -> 53 -> 53 -> 10 -> 9 (x9); killed by the kernel for memory in iteration 19"
 signoff_third_pass_top,ibc_top,signoff,-253.9,-73280,-111.2,,19082,10872.7,"layout of commit e1d9da5 on the first-pass pipe: SIGNOFF OPEN, 21 passed; 125,735 router markers; 1,980 shorts; VSS drop 12.07%; port skew 119.6 ps; 345.1 mW at TT"
 flat_third_pass,both,flat timing,-583.6,-205031.9,-123.6,,,,"top third pass with the first-pass pipe; shift setup +3,012.9 ps at SS with the scan-enable tree at the top"
+pipe_third_pass,ibc_pipe,final,55.5,0.0,-36.2,0,10,7830.6,"commit feb2d08; scan-enable tree; setup margin 20; ten router iterations (31,069 -> 10 markers); flow's extraction at SS; FF hold -34.6 ps"
+signoff_third_pass_pipe,ibc_pipe,signoff,-63.7,-5097,-6.7,,0,7830.6,"layout of commit feb2d08: 22 passed; DRC failed only on its stale pending row; 10 router markers; 1 short; 68 slew pins; VSS 0.94%"

@@ -16,10 +16,10 @@ south edge, and the command and prefetch buses on M7 from the north pins down ov
 self-checking testbench and two Murphi models, and the bench passes at both levels. One RTL change
 since the freeze, which the top's placed timing called for, makes the intake's readies read a copy
 of the buffers' occupancy (commit c9a8f84). Both levels are placed within the target of about -47 ps
-at SS: the pipe at -29.5 ps, the top at -35.5 ps. Both levels have a GDS and a full sign-off run,
-each with detailed routing cut short: the pipe's first pass (`SIGNOFF FAIL`, 21 checks passed) and
-the top's third pass on that pipe (`SIGNOFF OPEN`, 21 checks passed, every failing check under a
-pending row). Flat timing, scan shift, four-state and target checks have run on the final netlists.
+at SS: the pipe at -29.5 ps, the top at -35.5 ps. Both levels have a GDS and a full sign-off run: the pipe's third pass
+(22 checks passed, and DRC, whose stale pending row is now removed; routing left 10 markers) and
+the top's third pass, routed for one iteration on the first-pass pipe (`SIGNOFF OPEN`, 21 checks
+passed, every failing check under a pending row). Flat timing, scan shift, four-state and target checks have run on the final netlists.
 What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
@@ -30,20 +30,20 @@ What is open is listed below and in `signoff/pending`.
 | Command to samples (`bench_cmd_latency`) | 12 | 9 (17 raw at LANES 8) | bench, latency run, commit b008490 |
 | Pipe cells | 26,000 planned, 52,000 ceiling | 41,118 | flow synthesis, commit 92d1e0b |
 | Top's own cells | 15,000 planned, 30,000 ceiling | 39,436, macros included | flow synthesis, commit 561a055 |
-| Pipe utilization | 47% | 49.1% placed, 54.5% after the clock tree | `pipe_first_pass` run 2 |
+| Pipe utilization | 47% | 48.4% placed, 53.9% after the clock tree | `pipe_third_pass` |
 | Top channels | at most 12 um | 10.8 um | `top_second_pass` (targets on the final database) |
 | Top strip utilization | 28% to 43% | 43.4% on the final database | `top_third_pass` |
 | SLVT share | at most 35% | pipe 6.1% routed, top 2.8% routed | `signoff_first_pass`, `top_third_pass` |
 | Scan chains | at most 800 flops | pipe 12 x 702, top 16 chains of at most 779 on clk, 1 x 78 on hclk | `signoff_first_pass`, `top_third_pass` (targets on the final databases) |
 | Placed setup at SS, pipe | about -47 ps | -29.5 ps (ideal clocks) | `pipe_first_pass` run 2 |
-| Setup and hold at SS after the tree, pipe | 0 | +0.1 ps and +11.6 ps | `pipe_first_pass` run 2 |
+| Setup and hold at SS after the tree, pipe | 0 | +4.5 ps and +10.3 ps | `pipe_third_pass` |
 | Placed setup at SS, top | about -47 ps | -35.5 ps (ideal clocks, routed first-pass pipe's views); -17.1 ps after the tree | `top_third_pass`, commit e1d9da5 |
 | Line and branch coverage | 90% | top 99.75% and 99.28%, pipe 100% and 100% | CI trial on commit 4f5e46b |
 | Mutants caught, all and control | 85% and 70% | top 90% and 85%, pipe 93.3% and 70% | CI trial on commit 4f5e46b |
-| Setup and hold after routing, pipe (sign-off) | 0 | -88.6 ps at SS, -8.6 ps at FF | `signoff_first_pass`, commit d8efcf9 |
-| Static IR drop, pipe | 0.6% | VDD passes, VSS 0.95% | `signoff_first_pass` |
-| Clock-pin slew at TT, pipe | 60 ps | 40.4 ps | `signoff_first_pass` |
-| Routing, DRC, LVS, pipe | clean | 1,454 router markers, 8 DRC markers, 121 shorts | `signoff_first_pass` |
+| Setup and hold after routing, pipe (sign-off) | 0 | -63.7 ps at SS, -6.7 ps at FF | `pipe_third_pass`, commit feb2d08 |
+| Static IR drop, pipe | 0.6% | VDD passes, VSS 0.94% | `pipe_third_pass` |
+| Clock-pin slew at TT, pipe | 60 ps | 44.3 ps (flow's report; sign-off's clocks check passes) | `pipe_third_pass` |
+| Routing, DRC, LVS, pipe | clean | 10 router markers, DRC clean, 1 short | `pipe_third_pass` |
 | Power, pipe at TT | none set | 76.3 mW (60.1 mW in the banks) | `signoff_first_pass` |
 | Setup and hold after routing, top (sign-off) | 0 | -253.9 ps at SS, -111.2 ps at FF | `signoff_third_pass`, commit e1d9da5 |
 | Routing, DRC, LVS, top | clean | 125,735 router markers, 19,082 DRC markers, 1,980 shorts (one router iteration) | `signoff_third_pass` |
@@ -95,14 +95,14 @@ checks.
 
 ## Open items
 
-- The pipe's GDS is its first pass: detailed routing stopped after four of the router's iterations
-  with 1,454 markers, so its full sign-off run fails routing, DRC (8 markers in rules that stock blocks
-  keep clean), LVS (121 shorts) and slew (131 pins), and setup misses by 88.6 ps at SS
-  (run `signoff_first_pass`). Static drop on VSS is 0.95% against the pipe's 0.6%. The flow's
-  extraction now counts the vias and reads the same -88.6 ps. A repair stage on the routed database
-  reaches 0.0 ps setup and +6.0 ps hold before its route, but the router then lays every net again, and
-  its first iteration left 32,637 markers as the first pass's did (run `pipe_route_repair`), so
-  a repair costs a whole detailed route and no level uses it yet.
+- The pipe's GDS is its third pass (run `pipe_third_pass`, commit feb2d08), with the scan-enable
+  tree and ten router iterations. Its sign-off run passes 22 checks; DRC failed only on its stale
+  pending row, now removed, with no marker. It fails
+  setup by 63.7 ps at SS on the direct 4:4:4 path, hold by 6.7 ps at FF on 15 scan links, routing
+  (10 markers), LVS (one short between VDD and a signal on M3), slew (68 pins, worst 360.1 ps) and
+  static drop on VSS (0.94% against 0.6%). The flow's extraction reads +55.5 ps on the same
+  database, which is not yet explained. A repair stage on the routed database exists, but the router
+  then lays every net again (run `pipe_route_repair`), so no level uses it yet.
 - The top's GDS is its third pass, routed for one iteration on the first-pass pipe's views
   (runs `top_third_pass` and `signoff_third_pass`). Its sign-off run fails setup by 253.9 ps at SS
   over nets that the one-iteration route left long, hold by 111.2 ps at FF on the inputs of the
