@@ -13,11 +13,11 @@ M8 and M9 mesh: four pipes in a row, the line memories upright at the two ends, 
 south edge, and the command and prefetch buses on M7 from the north pins down over the middle pipes.
 
 **Status: not signed off.** The RTL is complete at full size and frozen, with a reference model, a
-self-checking testbench and two Murphi models, and the bench passes at both levels. One RTL change
-since the freeze, which the top's placed timing called for, makes the intake's readies read a copy
-of the buffers' occupancy (commit c9a8f84). Both levels are placed within the target of about -47 ps
+self-checking testbench and two Murphi models, and the bench passes at both levels. The second RTL
+change since the freeze, which the top's placed timing called for, makes the intake's readies read a
+copy of the buffers' occupancy (commit c9a8f84). Both levels are placed within the target of about -47 ps
 at SS: the pipe at -29.5 ps, the top at -35.5 ps. Both levels have a GDS and a full sign-off run: the pipe's third pass
-(22 checks passed, and DRC, whose stale pending row is now removed; routing left 10 markers) and
+(22 checks passed; DRC failed only on its stale pending row, now removed; routing left 10 markers) and
 the top's third pass, routed for one iteration on the first-pass pipe (`SIGNOFF OPEN`, 21 checks
 passed, every failing check under a pending row). Flat timing, scan shift, four-state and target checks have run on the final netlists.
 What is open is listed below and in `signoff/pending`.
