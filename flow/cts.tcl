@@ -267,16 +267,23 @@ if {[info exists clock_leaf_tolerance]} {
 # pins through its trunk in a channel and back, about 120 ps after the registers' mean, and
 # hold repair then put that much delay on their input paths at the fast corner, which cost
 # the same paths 110 ps of setup at the slow corner (trial T17). A level may give those
-# leaves one buffer of their own at the top of the nearest channel, fed from the tree net
-# on the leaves' own path that brings their registers nearest the registers' mean.
+# leaves one buffer of their own at the top of the nearest channel, fed up the channel by a
+# chain of repeaters from the tree net on the leaves' own path that brings their registers
+# nearest the registers' mean.
+# The chain keeps the feed's delay in cells, which scale with the corner as the tree's own
+# do. Fed by one wire up the 218 um channel, the band's buffers read 680 ps of input slew at
+# SS, and the wire's delay, which does not scale with the corner, put the band's registers
+# 43 ps ahead of the mean at SS and 141 ps behind it at FF after global route (run T30).
 if {[info exists clock_band_blocks]} {
   set_propagated_clock [all_clocks]
   set row_top {}
+  set row_bottom {}
   set channels {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_band_blocks} continue
     set box [$inst getBBox]
     set row_top [expr {$row_top eq "" ? [$box yMax] : max($row_top, [$box yMax])}]
+    set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
     lappend channels [list [$box xMin] [$box xMax]]
   }
   set channels [lsort -integer -index 0 $channels]
@@ -309,17 +316,20 @@ if {[info exists clock_band_blocks]} {
     }
     set taps [linsert $taps 0 $tree_net]
 
-    # One buffer a leaf, all at the top of the channel. Every tap is tried for all of them at
-    # once, and each buffer keeps the tap that brings its own leaf nearest the mean.
+    # One buffer a leaf, all at the top of the channel, on one net
+    set band_net [odb::dbNet_create $block clkbuf_band_feed_net]
+    $band_net setSigType CLOCK
     set band_buffers {}
     set old_parents {}
     set index 0
+    set band_y [expr {$row_top - [um_to_dbu 1.08]}]
     foreach leaf $band_leaves {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_block_buffer] clkbuf_band_$index]
       set net [odb::dbNet_create $block clkbuf_band_${index}_net]
       $net setSigType CLOCK
+      [$buffer findITerm A] connect $band_net
       [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {round($channel_x)}] [expr {$row_top - [um_to_dbu 1.08] - [um_to_dbu 0.27] * $index}]
+      $buffer setLocation [expr {round($channel_x)}] [expr {$band_y - [um_to_dbu 0.27] * $index}]
       $buffer setPlacementStatus PLACED
       lappend old_parents [[$leaf findITerm A] getNet]
       [$leaf findITerm A] disconnect
@@ -327,30 +337,53 @@ if {[info exists clock_band_blocks]} {
       lappend band_buffers $buffer
       incr index
     }
-    set best [lrepeat [llength $band_leaves] {}]
-    set best_gap [lrepeat [llength $band_leaves] inf]
-    foreach tap $taps {
-      foreach buffer $band_buffers {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $tap
+
+    # Repeaters up the channel, from its mouth at the strip to the band buffers, at most the
+    # level's spacing apart; the last one drives the band buffers' net.
+    set span [expr {$band_y - $row_bottom}]
+    set count [expr {max(1, int(ceil($span / double([um_to_dbu $clock_band_repeater_spacing]))))}]
+    set chain {}
+    set previous_net $band_net
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_block_buffer] clkbuf_band_repeater_$index]
+      [$repeater findITerm Y] connect $previous_net
+      $repeater setLocation [expr {round($channel_x)}] [expr {$row_bottom + round($span * $index / double($count)) - [um_to_dbu 1.08]}]
+      $repeater setPlacementStatus PLACED
+      set chain [linsert $chain 0 $repeater]
+      if {$index > 0} {
+        set previous_net [odb::dbNet_create $block clkbuf_band_repeater_${index}_net]
+        $previous_net setSigType CLOCK
+        [$repeater findITerm A] connect $previous_net
       }
+    }
+    set chain_input [[lindex $chain 0] findITerm A]
+
+    # Every tap is tried, and the chain keeps the one that brings the band's registers
+    # nearest the registers' mean.
+    set best {}
+    set best_gap inf
+    foreach tap $taps {
+      $chain_input disconnect
+      $chain_input connect $tap
       estimate_parasitics -placement
       set mean [register_mean_arrival]
       set gaps {}
-      foreach leaf $band_leaves index [lsearch -all $band_leaves *] {
+      set worst 0.0
+      foreach leaf $band_leaves {
         set gap [expr {[leaf_arrival [[$leaf findITerm Y] getNet]] - $mean}]
         lappend gaps [format %+.1f $gap]
-        if {abs($gap) < abs([lindex $best_gap $index])} {
-          lset best $index $tap
-          lset best_gap $index $gap
+        if {abs($gap) > abs($worst)} {
+          set worst $gap
         }
+      }
+      if {abs($worst) < abs($best_gap)} {
+        set best $tap
+        set best_gap $worst
       }
       puts [format "band leaves from %-36s %s ps against the registers' mean" [$tap getName] [join $gaps " "]]
     }
-    foreach buffer $band_buffers tap $best {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $tap
-    }
+    $chain_input disconnect
+    $chain_input connect $best
     # Tree buffers that the leaves left without a load go.
     set removed 0
     foreach net $old_parents {
@@ -366,8 +399,11 @@ if {[info exists clock_band_blocks]} {
       }
     }
     estimate_parasitics -placement
-    puts [format "band leaves: %d, buffers at %.1f um, %s ps against the registers' mean, %d tree buffers left without loads removed" \
-      [llength $band_leaves] [expr {$channel_x / double($dbu)}] [join [lmap gap $best_gap {format %+.1f $gap}] " "] $removed]
+    set mean [register_mean_arrival]
+    set gaps [lmap leaf $band_leaves {format %+.1f [expr {[leaf_arrival [[$leaf findITerm Y] getNet]] - $mean}]}]
+    puts [format "band leaves: %d, buffers at %.1f um fed by %d repeaters from %s, %s ps against the registers' mean, input slew %.1f ps, %d tree buffers left without loads removed" \
+      [llength $band_leaves] [expr {$channel_x / double($dbu)}] $count [$best getName] [join $gaps " "] \
+      [get_property [get_pins [[lindex $band_buffers 0] getName]/A] slew_max_rise] $removed]
   }
 }
 

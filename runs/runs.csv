@@ -76,3 +76,5 @@ top_trial_t29,ibc_top,grt,-68.3,-189.6,-76.8,0,,,"T28 with the band leaves on th
 pipe_kit_update_eco,ibc_pipe,eco,8.2,0.0,2.0,,0,,"updated kit: no banned instance; 1,006 + 51 Vt swaps, 4 buffers, 1 resize; 12 nets routed again, 1,008 markers to 0 (53 min); last step rerun by hand"
 signoff_pipe_eco,ibc_pipe,signoff,8.4,0.0,2.0,,0,7524.1,"28 passed; port skew 51.9 ps against 47.15 ps; record row missing (written by signoff_pipe_eco_record, SIGNOFF OPEN)"
 top_trial_t30,ibc_top,grt,-48.3,-261.7,-54.7,0,,10284.5,"T28's settings from the floorplan in one piece (make ibc_top-grt, eight threads) on the signed-off pipe's views; no overflow; hold at FF -54.7 ps from pf_data[529] into in_ready[1]; T28's timing not repeated"
+top_trial_t31,ibc_top,cts,-18.0,-27.6,-20.7,,,9881.1,"T30's placement; the band's clock fed up the middle channel by six repeaters, -4.3 to -2.5 ps against the mean at SS; 8,826 delay cells after the tree, 6,796 of them on scan links between clock leaves; stopped before global route"
+top_trial_t32,ibc_top,grt,0.3,0.0,10.0,0,,9620.0,"T31 with the scan chains regrouped by clock leaf after the tree (10,288 of 12,497 links within one leaf, 2,814 delay cells); repair at global route 1,071 slew buffers and 99 hold buffers; no overflow"

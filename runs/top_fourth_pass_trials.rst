@@ -478,6 +478,52 @@ this run read -45.7 ps setup at SS and -20.7 ps hold at FF, against T28's -47.8 
 Whether the difference comes from the pipe's new views, from running the chain in one piece, or
 from the thread count was not found out.
 
+T31 and T32: the band's feed and the scan links
+-----------------------------------------------
+
+T30's hold miss came from the band's clock. Its three buffers at the top of the middle channel
+hung on one wire from the strip, 254 um long, and the tree's own buffers stood at the bottom of
+it. On the placement estimate their input slewed at 680 ps at SS, and 238 ps of the band's path
+was that wire at FF as well as at SS. The wire does not speed up at the fast corner as the
+tree's cells do, so the band sat on the mean at SS and 141 ps behind it at FF (509.7 against
+368.7 ps on T30's global route), and hold repair loaded the north inputs with delay cells that
+then cost setup at SS:
+
+.. code-block:: text
+
+   clkbuf_1_0_2_clk_buffered_regs/Y (BUFx12_ASAP7_75t_L)   31.4   256.0   (FF)
+   clkbuf_band_0/Y (BUFx12_ASAP7_75t_L)                    238.5   494.5
+   clkbuf_leaf_12_clk_buffered_regs/Y (BUFx8_ASAP7_75t_L)   25.3   519.8
+   u_intake.u_pf_register.in_ready[1]/CLK                          520.2
+
+The feed now climbs the channel through six repeaters, at most 40 um apart
+(``clock_band_repeater_spacing``), and the chain keeps the tap that puts the band nearest the
+mean. T31 took it from ``clknet_1_0_1``: -4.3, -2.5 and -2.7 ps against the mean at SS, with 25.7
+ps of input slew at the band's buffers.
+
+T31 also showed where most of the top's delay cells go. Of 8,826 delay cells after the tree,
+6,796 began a chain into a scan input whose flop hung from another clock leaf than the flop
+before it. Only 1,168 of the 12,497 scan links joined flops of one leaf, since the chains are
+stitched by location before the tree. T32 regroups the chains by leaf after the tree, as the
+pipe does (``scan_regroup``): 10,288 links then join flops of one leaf, and the tree stage needs
+2,814 delay cells. T32 ran from T30's placement with the committed settings.
+
+===============================  ===========  ===========  ===========
+Stage, figure                    T30          T31          T32
+===============================  ===========  ===========  ===========
+Tree, setup WNS at SS (ps)       -45.7        -18.0        -23.3
+Tree, hold WNS at FF (ps)        -20.7        -20.7        -13.8
+Tree, delay cells                8,966        8,826        2,814
+Tree, standard cells (um2)       9,892.8      9,881.1      9,267.0
+Global route, overflow           0            not run      0
+Global route, setup WNS SS (ps)  -48.3        not run      +0.3
+Global route, hold WNS FF (ps)   -54.7        not run      +10.0
+Global route, cells (um2)        10,284.5     not run      9,620.0
+===============================  ===========  ===========  ===========
+
+T32's repair at global route put 1,071 buffers on 929 slew misses and 99 hold buffers. Its
+global route after that repair has no overflow either, and it goes on to the detailed route.
+
 Not run
 -------
 

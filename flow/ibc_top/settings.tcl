@@ -153,6 +153,14 @@ set clock_block_repeaters 3
 # delay cells that missed setup by 110 ps. Their leaves get buffers of their own at the top
 # of the middle channel, each fed from the tree net that puts it nearest the mean.
 set clock_band_blocks ibc_pipe
+# Their feed climbs the middle channel by repeaters at most this far apart (um). One wire
+# there read 680 ps of slew at SS and put the band 141 ps behind the mean at FF (run T30).
+set clock_band_repeater_spacing 40
+
+# Chains stitched by location join flops of different clock leaves, and after the tree 6,796
+# of those links took delay cells (run T31). The chains are regrouped by leaf after the
+# tree, as in the pipe.
+set scan_regroup 1
 
 # Timing repair after the tree (ps)
 set setup_margin 0
@@ -172,12 +180,22 @@ set grt_setup_margin 0
 set route_congestion_iterations 5
 set clear_clock_rules 1
 set route_threads 8
-# The first pass of the top goes on to its GDS with whatever markers are left after the
-# router's first iteration, so that the full sign-off run can judge everything else within
-# the session: that iteration took 55 minutes and left 198,590 markers (run top_first_pass).
-# There is no routed repair at the top yet, so the route goes to its GDS unchanged.
-set route_end_iteration 0
+# The route runs until it converges or for twenty iterations, and the routed repair lays
+# again the nets of whatever markers are left.
+set route_end_iteration 19
 set route_violations_allowed 1
+
+# Repair on the routed database (flow/route_repair.tcl), with the pipe's steps and margins
+set route_repair_iterations 19
+set route_repair_setup_margin 6
+set route_repair_hold_margin 4
+set route_repair_hold_vt_margin 1.0
+set route_repair_clock_slew 50
+set route_repair_clock_corner typical
+set route_repair_clock_buffer BUFx4_ASAP7_75t_L
+set route_repair_strap_layer M5
+set route_repair_strap_reach 3.5
+set eco_max_transition 290
 
 # Macros inside the hardened blocks, which stay empty in the GDS as the level's own do
 set block_macros(ibc_pipe) {fakeram_256x64}
