@@ -198,6 +198,14 @@ foreach item $replaced {
   puts "  [join $item { }]"
 }
 
+# The start, for the change table that flow/eco_changes.tcl writes at the end
+set stream [open $out/eco_start_tables.tcl w]
+puts $stream [list set start_instances $start_instances]
+puts $stream [list set start_connections $start_connections]
+puts $stream [list set replaced $replaced]
+close $stream
+file delete $out/eco_port_skew_made.txt $out/reports/eco_port_skew.rpt
+
 # Timing with the new wire capacitance, extracted by the updated rules
 set ::env(ECO_IN) $input
 file delete $out/eco_start.spef
@@ -210,6 +218,34 @@ foreach corner $corners {
 }
 read_flow_constraints
 timing_summary "updated extraction"
+
+# Port registers on the updated extraction, judged in a session of its own. A clock pin that
+# it moves is laid by this ECO's route with everything else (flow/eco_port_skew.tcl).
+proc port_skew_session {database spef label repair} {
+  set ::env(PORT_SKEW_DB) $database
+  set ::env(PORT_SKEW_SPEF) $spef
+  set ::env(PORT_SKEW_LABEL) $label
+  set ::env(PORT_SKEW_REPAIR) $repair
+  set ::env(PORT_SKEW_LOG) $::repo/build/$::level/logs/eco.log
+  exec openroad -no_init -no_splash -exit flow/eco_port_skew.tcl >@ stdout 2>@ stderr
+  set stream [open $::out/eco_port_skew_moves.txt]
+  set moves [split [string trim [read $stream]] \n]
+  close $stream
+  return $moves
+}
+set moves [port_skew_session $input/6_final.odb $out/eco_start.spef "updated extraction" 0]
+if {[llength $moves]} {
+  set stream [open $out/eco_port_skew_made.txt a]
+  foreach move $moves {
+    lassign $move name pin from to
+    set iterm [[$block findInst $name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect [$block findNet $to]
+    puts $stream $move
+  }
+  close $stream
+}
+record "port-register clock pins moved on the updated extraction: [llength $moves]"
 
 # Setup and hold by Vt swaps alone, before the global router follows any change, since a
 # swap keeps every pin shape and wire (flow/vt_swap.tcl).
@@ -292,68 +328,9 @@ if {[llength $failures]} {
 }
 puts "outline, [llength $macros] macros and [llength $start_pins] pin shapes unchanged; no banned cell"
 
-# Instance changes against the start
-set final_instances [instance_table]
-set added {}
-set removed {}
-set resized {}
-set moved {}
-dict for {name entry} $final_instances {
-  if {![dict exists $start_instances $name]} {
-    lappend added [format "added    %-50s %s" $name [lindex $entry 0]]
-    continue
-  }
-  set before [dict get $start_instances $name]
-  if {[lindex $before 0] ne [lindex $entry 0]} {
-    lappend resized [format "resized  %-50s %s -> %s" $name [lindex $before 0] [lindex $entry 0]]
-  }
-  if {[lrange $before 1 end] ne [lrange $entry 1 end]} {
-    lappend moved [format "moved    %-50s %.3f %.3f -> %.3f %.3f" $name \
-      {*}[lmap value [concat [lrange $before 1 2] [lrange $entry 1 2]] {expr {double($value) / $dbu}}]]
-  }
-}
-dict for {name entry} $start_instances {
-  if {![dict exists $final_instances $name]} {
-    lappend removed [format "removed  %-50s %s" $name [lindex $entry 0]]
-  }
-}
-set stream [open $out/changes.txt w]
-puts $stream "# $level: added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved], banned replaced [llength $replaced], nets routed again $rerouted"
-foreach line [concat $added $removed $resized $moved] {
-  puts $stream $line
-}
-close $stream
-puts "added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"
-
-# The same changes as a table, one row an instance, for scripts/eco_changes.py
-proc change_fields {table name} {
-  if {![dict exists $table $name]} {
-    return {- - - -}
-  }
-  lassign [dict get $table $name] master x y orientation
-  return [list $master [format %.3f [expr {double($x) / $::dbu}]] [format %.3f [expr {double($y) / $::dbu}]] $orientation]
-}
-set replaced_names [lmap item $replaced {lindex $item 0}]
-set rows {}
-foreach name [lsort -unique [concat [dict keys $start_instances] [dict keys $final_instances]]] {
-  set before [change_fields $start_instances $name]
-  set after [change_fields $final_instances $name]
-  if {$before eq $after} continue
-  lassign $before start_master start_x start_y start_orientation
-  lassign $after final_master final_x final_y final_orientation
-  lappend rows [join [list $name $start_master $final_master $start_x $start_y $start_orientation \
-    $final_x $final_y $final_orientation [expr {$name in $replaced_names ? "banned" : "repair"}]] \t]
-}
-set stream [open $out/changes.tsv w]
-puts $stream "# $level: [llength $rows] instances changed"
-puts $stream [join {instance start_master final_master start_x start_y start_orientation final_x final_y final_orientation cause} \t]
-foreach row $rows {
-  puts $stream $row
-}
-close $stream
-
 # Repair swaps Vt, and SLVT must stay within its share of the level's cells.
 set slvt_limit 0.35
+set final_instances [instance_table]
 set slvt [llength [lsearch -all -regexp [lmap entry [dict values $final_instances] {lindex $entry 0}] {_ASAP7_75t_SL$}]]
 set slvt_share [expr {double($slvt) / [dict size $final_instances]}]
 lappend timing_record [format "SLVT cells %d of %d (%.1f%%)" $slvt [dict size $final_instances] [expr {100 * $slvt_share}]]
@@ -366,20 +343,34 @@ write_verilog -remove_cells $fill_masters $out/6_final.v
 source flow/extract.tcl
 extract_routed $out/6_final.spef
 timing_summary "after ECO"
-for {set pass 1} {$pass <= 4} {incr pass} {
-  exec openroad -no_init -no_splash -exit flow/eco_vt.tcl >@ stdout 2>@ stderr
-  set stream [open $out/reports/eco_vt.rpt]
-  set lines [split [string trim [read $stream]] \n]
-  close $stream
-  lappend timing_record {*}$lines
-  if {![regexp {setup on the ECO's extraction: (\d+)} $lines -> setup_swaps] || ![regexp {hold on the ECO's extraction: (\d+)} $lines -> hold_swaps]} {
-    error "flow/eco_vt.tcl wrote no swap counts"
+
+# Vt swaps on the ECO's extraction, then the port registers, each in a fresh session. A clock
+# pin moved at this point is routed in that session, and the round starts again.
+for {set round 1} {$round <= 3} {incr round} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    exec openroad -no_init -no_splash -exit flow/eco_vt.tcl >@ stdout 2>@ stderr
+    set stream [open $out/reports/eco_vt.rpt]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    lappend timing_record {*}$lines
+    if {![regexp {setup on the ECO's extraction: (\d+)} $lines -> setup_swaps] || ![regexp {hold on the ECO's extraction: (\d+)} $lines -> hold_swaps]} {
+      error "flow/eco_vt.tcl wrote no swap counts"
+    }
+    if {$setup_swaps + $hold_swaps == 0} break
   }
-  if {$setup_swaps + $hold_swaps == 0} break
+  if {$setup_swaps + $hold_swaps} {
+    error "Vt repair on the ECO's extraction still swapping after [expr {$pass - 1}] passes"
+  }
+  set moves [port_skew_session $out/6_final.odb $out/6_final.spef "ECO routed" 1]
+  record "port-register clock pins moved on the ECO's extraction, round $round: [llength $moves]"
+  if {![llength $moves]} break
 }
-if {$setup_swaps + $hold_swaps} {
-  error "Vt repair on the ECO's extraction still swapping after [expr {$pass - 1}] passes"
+if {[llength $moves]} {
+  error "port registers still outside the window after [expr {$round - 1}] rounds"
 }
+
+# Instance changes against the start, on the database as it now stands
+exec openroad -no_init -no_splash -exit flow/eco_changes.tcl >@ stdout 2>@ stderr
 set stream [open $out/reports/eco_timing.rpt w]
 puts $stream [join $timing_record \n]
 close $stream

@@ -26,7 +26,8 @@ build/kit_update/kit_update.done: build/kit_update/kit_update.hash | build/kit/k
 define eco_rules
 $(1)-eco: build/$(1)/eco/6_final.odb
 
-build/$(1)/eco.hash: FORCE build/$(1)/final.hash build/kit_update/kit_update.hash flow/eco.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/targeted_repair.tcl flow/vt_swap.tcl flow/extract.tcl flow/incremental_route.tcl \
+build/$(1)/eco.hash: FORCE build/$(1)/final.hash build/kit_update/kit_update.hash flow/eco.tcl flow/eco_extract.tcl flow/eco_vt.tcl \
+  flow/eco_port_skew.tcl flow/eco_changes.tcl flow/targeted_repair.tcl flow/vt_swap.tcl flow/extract.tcl flow/incremental_route.tcl \
   $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/eco_views.hash)
 	$$(stamp)
 build/$(1)/eco/6_final.odb: build/$(1)/eco.hash | build/$(1)/6_final.odb build/kit_update/kit_update.done \

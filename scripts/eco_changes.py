@@ -10,9 +10,9 @@ from collections import Counter
 from pathlib import Path
 
 COLUMNS = ["instance", "start_master", "final_master", "start_x", "start_y", "start_orientation",
-           "final_x", "final_y", "final_orientation", "cause"]
+           "final_x", "final_y", "final_orientation", "cause", "connections"]
 ORIENTATIONS = {"R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"}
-CAUSES = {"banned", "repair"}
+CAUSES = {"banned", "repair", "port_skew"}
 COMMAND = "make eco-changes"
 
 
@@ -55,9 +55,15 @@ def read_table(level, path):
             if orientation not in ORIENTATIONS:
                 problems.append(f"line {number}: {side} orientation '{orientation}' is unknown")
             sides.append(values)
+        if row["connections"] != "-":
+            for item in row["connections"].split("; "):
+                if not re.fullmatch(r"\S+ \S+ > \S+", item):
+                    problems.append(f"line {number}: connection '{item}' is not 'PIN START_NET > FINAL_NET'")
+            if None in sides:
+                problems.append(f"line {number}: {name} is added or removed, so it has no reconnected pins")
         if sides == [None, None]:
             problems.append(f"line {number}: {name} has neither a start nor a final cell")
-        elif sides[0] == sides[1]:
+        elif sides[0] == sides[1] and row["connections"] == "-":
             problems.append(f"line {number}: {name} is unchanged")
         if row["cause"] not in CAUSES:
             problems.append(f"line {number}: cause '{row['cause']}' is not one of {sorted(CAUSES)}")
@@ -92,6 +98,8 @@ def classify(row):
     final_place = [row[key] for key in ("final_x", "final_y", "final_orientation")]
     if start_place != final_place:
         kinds.append("moved")
+    if row["connections"] != "-":
+        kinds.append("reconnected")
     return kinds
 
 
@@ -122,6 +130,7 @@ def report(level, source, rows):
         ["  Vt swap", kinds["Vt swap"]],
         ["  resized", kinds["resized"]],
         ["moved", kinds["moved"]],
+        ["reconnected", kinds["reconnected"]],
         ["instances changed", len(rows)],
     ]
     lines += table(["Change", "Instances"], summary) + [""]
@@ -136,6 +145,12 @@ def report(level, source, rows):
         if masters:
             lines += [f"{kind.capitalize()} by master"] + table(
                 ["Count", "Master"], [[count, master] for master, count in sorted(masters.items(), key=lambda item: (-item[1], item[0]))]) + [""]
+
+    reconnected = [row for row in rows if row["connections"] != "-"]
+    if reconnected:
+        lines += ["Reconnected pins (pin, start net > final net)"] + table(
+            ["Instance", "Cause", "Pins"],
+            [[row["instance"], row["cause"], row["connections"]] for row in reconnected]) + [""]
 
     lines += ["Instances (locations in um: x, y, orientation)"] + table(
         ["Change", "Instance", "Start master", "Final master", "Start location", "Final location"],
