@@ -805,6 +805,11 @@ reads the pipe's updated views. The stage runs these steps:
    register by its LVT twin.
 #. Extract the start database with the updated rules and time it. Extraction runs in a session of its
    own, because it rewrites the wires that it measures.
+#. Check the registers on port paths against the port-skew window (5% of the period either side of
+   the registers' mean clock arrival, less 5 ps) at every corner, in a session of its own
+   (``flow/eco_port_skew.tcl``). A register outside it has its clock pin moved to the output of the
+   nearest buffer of its own ungated branch, at most 10 um away, whose registers arrive inside it.
+   The pin is laid by the ECO's own route.
 #. Remove the fill, start an incremental global route, and run ``repair_design`` and setup repair with
    the flow's margins. Setup repair swaps Vt, sizes, swaps pins, clones and splits loads. It neither
    removes buffers nor rebuffers a net, since rebuffering builds its trees from global routes that a
@@ -817,14 +822,19 @@ reads the pipe's updated views. The stage runs these steps:
    marker stops the stage.
 #. Fill, connect supplies, and check that outline, macros and pins are as recorded, that no banned cell
    is left and that SLVT stays within 35% of the cells. Any miss stops the stage.
-#. Write the database, DEF, netlist, parasitics (updated rules) and GDS, and the instance changes in
-   ``changes.txt`` and, one row an instance, in ``changes.tsv``.
+#. Write the database, DEF, netlist and parasitics (updated rules).
+#. Swap Vt for setup and hold on the ECO's own extraction, one session a pass, until a pass swaps
+   nothing, then check the port registers again in a fresh session. A clock pin moved there has its
+   two nets routed again in that session, and the round is repeated, at most three times.
+#. Write the instance changes against the start, one row an instance with any reconnected pins, in
+   ``changes.tsv`` (``flow/eco_changes.tcl``, in a session of its own after every pass), and stream
+   the GDS.
 
 ``make kit-update`` derives the kit. ``make ibc_pipe-eco``, ``make eco-views`` (the pipe's LEF and
 Liberty at three corners, from its ECO database) and ``make ibc_top-eco`` run the stages in that order.
 ``make eco-changes`` writes each level's instance changes from its ``changes.tsv`` into
 ``runs/eco_changes_LEVEL.txt``, with the instances added, removed, swapped (with start and final
-master) and moved, for the hand-off. ``make handoff-updated`` then writes the views of both levels from
+master), moved and reconnected, for the hand-off. ``make handoff-updated`` then writes the views of both levels from
 their ECO databases in the same way as ``make eco-views`` does for the pipe, and collects them with the
 GDS, netlist, parasitics and change report (see *Rhodolite-IBC integration notes*, Hand-off views).
 

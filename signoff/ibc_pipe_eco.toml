@@ -41,7 +41,12 @@ reason = "late kit update: outlines, macro placement and pipe pins must not chan
 # Bank 5's clock buffer keeps its place and connections and moves to SLVT: the heavier wires of
 # the updated kit left its chip enable 0.5 ps short of hold at FF, on a path whose cells are
 # all RVT already (run pipe_kit_update_eco).
-except = ["clkbuf_macro_g_port_5__u_port_u_bank_u_ram"]
+# The residual queue's register below keeps its place and moves its clock pin from the branch
+# buffer clkbuf_4_3__f_clk_buffered_regs, on which it was the only register among 13 leaf buffers,
+# to that branch's leaf buffer clkbuf_leaf_154_clk_buffered_regs, 1.6 um away. The heavier wires
+# left it 51.9 ps before the registers' mean clock at SS, where port registers must be within
+# 47.15 ps (run pipe_kit_update_eco), and its new leaf's registers sit about 19 ps before it.
+except = ["clkbuf_macro_g_port_5__u_port_u_bank_u_ram", "u_residual_queue.g_entry[1].stored[281]$_DFFE_PP_"]
 
 # The ECO's own targets: it adds and resizes cells, and moves or removes none.
 [[goal]]
