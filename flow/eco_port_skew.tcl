@@ -28,10 +28,15 @@ set timing_record {}
 timing_summary $label
 
 # Arrivals, midway between early and late, and their mean, as the SDC's port budgets count them
+# The specification's window is 5% of the period either side of the mean; the ECO keeps its
+# registers 5 ps inside it. They are set here and not in the level's settings, which every stage
+# of the frozen flow reads.
+set window_share 0.05
+set margin 5.0
 set clock [get_clocks clk]
 lassign [::clock_arrival::measure clk] clock_name arrival_pins means
 set period [get_property $clock period]
-set limit [expr {$eco_port_skew_window * $period - $eco_port_skew_margin}]
+set limit [expr {$window_share * $period - $margin}]
 set offsets [dict create]
 dict for {pin times} $arrival_pins {
   set inst [sta::sta_to_db_inst [$pin instance]]
@@ -75,7 +80,7 @@ foreach corner $corners {
     [sta::time_sta_ui [dict get $means $corner]] [lindex $early 1] [lindex $early 0] [lindex $late 1] [lindex $late 0]]
 }
 record [format "%-20s %d port registers, %d outside %.2f ps of the mean (window %.2f ps less %.1f ps)" $label \
-  [dict size $port_registers] [llength $outside] $limit [expr {$eco_port_skew_window * $period}] $eco_port_skew_margin]
+  [dict size $port_registers] [llength $outside] $limit [expr {$window_share * $period}] $margin]
 
 # A net's branch: up through buffers to the first net driven by anything else (a clock
 # gate or the port). Nets of one branch carry the same clock.
@@ -95,9 +100,10 @@ proc clock_branch {net} {
   error "clock branch of [$net getName] deeper than 40 buffers"
 }
 
-# Each register outside gets the nearest buffer output of its branch, within reach, whose own
+# Each register outside gets the nearest buffer output of its branch, within 10 um, whose own
 # registers arrive inside the window at every corner.
-set reach [expr {round($eco_port_skew_reach * $dbu)}]
+set reach_um 10
+set reach [expr {round($reach_um * $dbu)}]
 set moves {}
 foreach name $outside {
   set register [dict get $port_registers $name]
@@ -140,7 +146,7 @@ foreach name $outside {
   set now [lmap corner $corners {dict get $offsets $name $corner}]
   if {$best eq {}} {
     record [format "%-20s %s at %s ps: no buffer of its branch within %.1f um serves" $label $name \
-      [join [lmap value $now {format %.1f $value}] /] $eco_port_skew_reach]
+      [join [lmap value $now {format %.1f $value}] /] $reach_um]
     continue
   }
   lassign $best net distance predicted driver sinks

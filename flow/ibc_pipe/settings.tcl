@@ -146,11 +146,6 @@ set route_repair_strap_reach 3.5
 # 320 ps slew limit (worst 348.6 ps), on nets whose drivers were already SLVT, so the ECO
 # repairs slew against this target (ps).
 set eco_max_transition 290
-# Registers on port paths must arrive within 5% of the period of the registers' mean clock at
-# every corner. The ECO keeps them 5 ps inside that and moves a clock pin at most 10 um.
-set eco_port_skew_window 0.05
-set eco_port_skew_margin 5
-set eco_port_skew_reach 10
 
 # Fill, one set for each threshold voltage, since the placer fills each gap with fillers of
 # its neighbours' implant. Plain fillers only, because decap cells added after routing can
