@@ -1,17 +1,19 @@
 ECO change report on a synthetic table
 ======================================
 
-``flow/eco.tcl`` compares every instance other than fill at the end of the ECO with the level's
-stock-kit final database, and writes ``build/LEVEL/eco/changes.tsv`` with one row an instance that
-differs: its start and final master, location (um) and orientation, with ``-`` where the instance
-does not exist, and whether the row comes from a banned cell's replacement or from repair.
-``make eco-changes`` (or ``eco-changes-LEVEL``) turns each level's table into
-``runs/eco_changes_LEVEL.txt``, whose first line names the script and the command. It counts the
-instances added, removed, swapped (a Vt swap, a resize or a banned cell replaced) and moved, groups
-the swaps by start and final master, and lists every instance. A table that it cannot read whole
-fails, and the report under ``runs/`` is then left as it was.
+``flow/eco_changes.tcl`` runs last in the ECO, in a session of its own after every pass, and compares
+every instance other than fill with the level's stock-kit final database. It writes
+``build/LEVEL/eco/changes.tsv`` with one row an instance that differs: its start and final master,
+location (um) and orientation, with ``-`` where the instance does not exist, whether the row comes
+from a banned cell's replacement, from repair or from the port-skew step, and the pins that moved to
+another net (``PIN START_NET > FINAL_NET``, or ``-``). ``make eco-changes`` (or
+``eco-changes-LEVEL``) turns each level's table into ``runs/eco_changes_LEVEL.txt``, whose first line
+names the script and the command. It counts the instances added, removed, swapped (a Vt swap, a
+resize or a banned cell replaced), moved and reconnected, groups the swaps by start and final master,
+lists the reconnected pins and every instance. A table that it cannot read whole fails, and the
+report under ``runs/`` is then left as it was.
 
-No ECO database exists yet, so no report is committed.
+The first part below was run on the table as it stood before the column of reconnected pins.
 
 Synthetic table
 ---------------
@@ -79,8 +81,35 @@ was told to take it as made), it failed (exit 2 from make) and wrote nothing:
 With no table at all it stopped with ``FAIL: build/ibc_pipe/eco/changes.tsv is missing``, and a
 pipe table given for ``ibc_top`` with ``FAIL: line 1: the table is of ibc_pipe, not ibc_top``.
 
+Reconnected pins
+----------------
+
+With the column of reconnected pins, a table of three rows (a new hold buffer, a Vt swap, and a
+register whose clock pin moved) was read with exit 0, and the report lists the move:
+
+.. code-block:: text
+
+   reconnected               1
+   instances changed         3
+
+   Reconnected pins (pin, start net > final net)
+   Instance  Cause      Pins
+   --------  ---------  --------------------------------
+   u8        port_skew  CLK clknet_4_3 > clknet_leaf_154
+
+A copy that gave the new buffer a reconnected pin, lost the ``>`` of the move and named its cause
+``skew`` failed with exit 1 and wrote nothing:
+
+.. code-block:: text
+
+   FAIL: line 3: hold_buffer_1 is added or removed, so it has no reconnected pins
+   FAIL: line 5: connection 'CLK clknet_4_3 clknet_leaf_154' is not 'PIN START_NET > FINAL_NET'
+   FAIL: line 5: cause 'skew' is not one of ['banned', 'port_skew', 'repair']
+   eco_changes ibc_pipe: FAIL, 3 problems in /tmp/bad.tsv, /tmp/bad.txt left as it was
+
 Not checked
 -----------
 
-The table has not been written by OpenROAD, only by the same Tcl lines in ``tclsh``. Instance names
-that hold escaped characters (``\[``) have not been tried.
+The first part's table was written by the same Tcl lines in ``tclsh``, not by OpenROAD. The tables
+of the pipe's ECO are written by OpenROAD and hold escaped names (``\[``), which the report keeps as
+they are.
