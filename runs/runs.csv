@@ -76,3 +76,7 @@ top_trial_t29,ibc_top,grt,-68.3,-189.6,-76.8,0,,,"T28 with the band leaves on th
 pipe_kit_update_eco,ibc_pipe,eco,8.2,0.0,2.0,,0,,"updated kit: no banned instance; 1,006 + 51 Vt swaps, 4 buffers, 1 resize; 12 nets routed again, 1,008 markers to 0 (53 min); last step rerun by hand"
 signoff_pipe_eco,ibc_pipe,signoff,8.4,0.0,2.0,,0,7524.1,"28 passed; port skew 51.9 ps against 47.15 ps; record row missing (written by signoff_pipe_eco_record, SIGNOFF OPEN)"
 top_trial_t30,ibc_top,grt,-48.3,-261.7,-54.7,0,,10284.5,"T28's settings from the floorplan in one piece (make ibc_top-grt, eight threads) on the signed-off pipe's views; no overflow; hold at FF -54.7 ps from pf_data[529] into in_ready[1]; T28's timing not repeated"
+signoff_pipe_eco_frozen_probe,ibc_pipe,signoff,,,,,,,"--only frozen on the first ECO run's database with the residual queue register's clock pin moved alone: clock_tree fails on that register, whose name the frozen exceptions take"
+pipe_kit_update_eco_second,ibc_pipe,eco,8.2,0.0,2.0,,0,,"committed ECO from start to end (make ibc_pipe-eco, four threads, 1 h 58 min): 1,003 + 4 + 50 Vt swaps, 4 buffers, 1 resize, 1 clock pin moved for port skew; 14 nets routed, 1,010 markers to 0 (1 h 40 min); port registers within 37.5 ps of the mean"
+signoff_pipe_eco_second_stopped,ibc_pipe,signoff,,,,,,,"stopped after clocks failed only on the stale pending row ibc_pipe_eco:clocks (every port-skew item passed); frozen and slack passed"
+signoff_pipe_eco_second,ibc_pipe,signoff,8.4,0.0,2.0,,0,7524.1,"SIGNOFF PASS, 28 passed (--record); port skew 37.5 ps against 47.15 ps; lock not compared in the worktree"

@@ -22,11 +22,11 @@ ibc_pipe_eco,excepted_endpoints,0
 ibc_pipe_eco,exceptions,2
 ibc_pipe_eco,hold_slack_ns,0.001979
 ibc_pipe_eco,period_ns,0.943
-ibc_pipe_eco,power_mw,77.3866
+ibc_pipe_eco,power_mw,77.3864
 ibc_pipe_eco,setup_slack_ns,0.008372
 ibc_pipe_eco,synth_cells,41106
 ibc_pipe_eco,timed_endpoints,36938
-ibc_pipe_eco,wire_length_um,481039
+ibc_pipe_eco,wire_length_um,481038
 ibc_top,bench_cmd_latency,9
 ibc_top,bench_ctu_cycles,341
 ibc_top,cell_area_um2,10872.7

@@ -20,8 +20,8 @@ pass (run `pipe_fourth_pass`) with the routed repair (run `pipe_fourth_pass_repa
 14d55c7) gives `SIGNOFF PASS` with 29 checks (run `signoff_pipe_repair`), and its own targets, scan
 shift and four-state checks pass. The top's GDS is still its third pass on the first-pass pipe
 (`SIGNOFF OPEN`, 21 checks passed); its next pass waits on a routing plan that the trials on the
-fourth-pass pipe have not settled (run `top_fourth_pass_trials`). The late kit update's ECO on the
-pipe is described under Open items. What is open is listed below and in `signoff/pending`.
+fourth-pass pipe have not settled (run `top_fourth_pass_trials`). The pipe's late kit update ECO
+passes sign-off on the updated kit (run `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -127,14 +127,12 @@ checks.
   made on either.
 - Flat timing across both levels fails in the functional mode (setup -583.6 ps at SS on a long net
   into a pipe, hold -123.6 ps at FF) and on hold in shift mode, on the top's third pass.
-- The late kit update has run on the pipe (run `pipe_kit_update_eco`): no banned instance stood
-  there, and 1,006 Vt swaps, 4 buffers and one resized cell repaired the 15% heavier wires, with 12
-  nets routed again. Its sign-off run (`signoff_pipe_eco`) passes 28 checks, setup +8.4 ps at SS
-  and hold +2.0 ps at FF among them, and misses port-register skew: 51.9 ps against 47.15 ps, since
-  the heavier wires delayed the registers' mean clock more than that of the residual queue's first
-  registers. The ECO has no step for port skew yet. The ECO as committed has not yet run from start
-  to end, since its last step was fixed and run again by hand, and its change report leaves out
-  that step's 51 swaps. The top's ECO waits on the top.
+- The late kit update's ECO on the pipe, run from start to end as committed (run
+  `pipe_kit_update_eco_second`), passes sign-off on the updated kit (`SIGNOFF PASS`, run
+  `signoff_pipe_eco_second`): setup +8.4 ps at SS, hold +2.0 ps at FF, port-register skew 37.5 ps
+  against 47.15 ps. No banned instance stood there; 1,045 Vt swaps, 4 buffers and one resize repair
+  the 15% heavier wires, and one residual-queue register's clock pin moved to a leaf buffer of its
+  branch to keep it inside the port-skew window. The top's ECO waits on the top.
 - At LANES 16 the shared prefetch bus makes the worst CTU 462 cycles (review row 15); the built
   LANES 8 meets the limit only through the scaling rule. With the bus registers one pipe takes at
   most two prefetch items in three cycles.
