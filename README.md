@@ -19,9 +19,12 @@ copy of the buffers' occupancy (commit c9a8f84). The pipe is signed off on the s
 pass (run `pipe_fourth_pass`) with the routed repair (run `pipe_fourth_pass_repair`, flow of commit
 14d55c7) gives `SIGNOFF PASS` with 29 checks (run `signoff_pipe_repair`), and its own targets, scan
 shift and four-state checks pass. The top's GDS is still its third pass on the first-pass pipe
-(`SIGNOFF OPEN`, 21 checks passed); its next pass waits on a routing plan that the trials on the
-fourth-pass pipe have not settled (run `top_fourth_pass_trials`). The pipe's late kit update ECO
-passes sign-off on the updated kit (run `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in `signoff/pending`.
+(`SIGNOFF OPEN`, 21 checks passed). Its fourth pass, on the signed-off pipe's views, is routed in
+detail (run `top_fourth_pass`): global route has no overflow and +0.3 ps of setup at SS, and the
+router leaves 194 markers after twenty iterations. Its routed repair, GDS and sign-off
+are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
+`signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -115,16 +118,20 @@ checks.
   (119.6 ps) and static drop (VSS 12.07%). The second power grid reads VDD 1.63% and VSS 1.57% on
   that layout (run `top_power_grid_second`) but is not yet on a routed top. Its levels check fails
   while the pipe inside is the first pass.
-- The top's next floorplan is settled through global route (run `top_fourth_pass_trials`, trials
-  T11 to T29). The taller strip's global placement had diverged because the placer's own late
-  timing repair strung buffers over the pipes on the nets that cross the pipe row, not because of
-  the second power grid. With inputs buffered before placement, those repeaters taken out, vertical
-  wires estimated on M7, the north band's clock leaves on buffers of their own and a repair at
-  global route, trial T28 has no global-route overflow after the tree and -7.6 ps of setup at SS at
-  global route on the pipe's views. Run in one piece from the floorplan on the signed-off pipe's
-  views (trial T30), the same settings also leave no overflow but read -48.3 ps of setup at SS and
-  -54.7 ps of hold at FF at global route, which is not yet explained. No detailed route has been
-  made on either.
+- The top's floorplan is settled through global route (run `top_fourth_pass_trials`, trials T11
+  to T32). The taller strip's global placement had diverged because the placer's own late timing
+  repair strung buffers over the pipes on the nets that cross the pipe row, not because of the
+  second power grid. Inputs are buffered before placement, those repeaters are taken out, vertical
+  wires are estimated on M7, and the global-route stage repairs once more. The north band's clock
+  leaves have buffers of their own at the top of the middle channel, fed up the channel by six
+  repeaters: on one 254 um wire (T30) the band sat on the mean at SS and 141 ps behind it at FF,
+  which cost 54.7 ps of hold at FF. The scan chains are regrouped by clock leaf after the tree,
+  which took the tree stage's delay cells from 8,826 to 2,814. With both, global route has no
+  overflow, setup +0.3 ps at SS and hold +10.0 ps at FF (T32).
+- The top's fourth pass (run `top_fourth_pass`) routes that global route in detail. The router
+  went from 57,125 markers to 194 in twenty iterations (five hours at eight threads, beside
+  other runs) without converging. The routed repair, which lays the markers' nets again,
+  has not run on it.
 - Flat timing across both levels fails in the functional mode (setup -583.6 ps at SS on a long net
   into a pipe, hold -123.6 ps at FF) and on hold in shift mode, on the top's third pass.
 - The late kit update's ECO on the pipe, run from start to end as committed (run
