@@ -82,4 +82,4 @@ signoff_pipe_eco_frozen_probe,ibc_pipe,signoff,,,,,,,"--only frozen on the first
 pipe_kit_update_eco_second,ibc_pipe,eco,8.2,0.0,2.0,,0,,"committed ECO from start to end (make ibc_pipe-eco, four threads, 1 h 58 min): 1,003 + 4 + 50 Vt swaps, 4 buffers, 1 resize, 1 clock pin moved for port skew; 14 nets routed, 1,010 markers to 0 (1 h 40 min); port registers within 37.5 ps of the mean"
 signoff_pipe_eco_second_stopped,ibc_pipe,signoff,,,,,,,"stopped after clocks failed only on the stale pending row ibc_pipe_eco:clocks (every port-skew item passed); frozen and slack passed"
 signoff_pipe_eco_second,ibc_pipe,signoff,8.4,0.0,2.0,,0,7524.1,"SIGNOFF PASS, 28 passed (--record); port skew 37.5 ps against 47.15 ps; lock not compared in the worktree"
-top_fourth_pass,ibc_top,route,,,,0,194,9620.0,"T32's global route (no overflow, setup +0.3 ps at SS, hold +10.0 ps at FF) routed in detail for twenty iterations at eight threads: 57,125 markers to 194 in five hours, not converged; routed repair, GDS and sign-off not run; area is at global route"
+top_fourth_pass,ibc_top,route,-229.2,-20187.5,-27.5,0,194,9620.0,"T32's global route (no overflow, setup +0.3 ps at SS, hold +10.0 ps at FF) routed in detail for twenty iterations at eight threads: 57,125 markers to 194 in five hours, not converged; routed repair, GDS and sign-off not run; area is at global route"

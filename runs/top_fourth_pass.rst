@@ -57,6 +57,28 @@ The router's later iterations gained little: 365 after iteration 14, then 366, 3
 194. The routed repair takes the nets in these markers out and lays them again from the rest of
 the route, which took the pipe's 2,458 markers to none (run ``pipe_fourth_pass_repair``).
 
+Timing on the route's extraction
+--------------------------------
+
+The route stage's own reports, on the extracted parasitics read at each corner, are far from
+global route's:
+
+.. code-block:: text
+
+   slow     setup WNS  -229.2  TNS   -20187.5  hold WNS     3.7  hold TNS      0.0
+   fast     setup WNS   -92.5  TNS     -215.3  hold WNS   -27.5  hold TNS  -1268.8
+   slew violations 2694
+
+The worst paths start at the line memory ``u_line_ram1``, whose clock pin arrives at 852.3 ps at
+SS against 584.8 ps at the tracker registers it feeds, and whose read data then crosses to the
+tracker through a BUFx3 with 566 ps of slew at the register. The memory's clock buffer hangs from
+the register tree by way of two repair buffers on a long wire, which the placement estimate of the
+tree stage already showed (935 ps there). The 2,694 slew misses against 65 at global route say
+that the routed wires are heavier than global route's estimate, as on the pipe before its
+estimates were scaled (``wire_capacitance_scale``). Neither has been worked on yet, and the
+stage stamps of the top's floorplan to placement were renewed by hand, since the settings that
+changed are read only from the tree stage on.
+
 What was not run
 ----------------
 

@@ -130,8 +130,10 @@ checks.
   overflow, setup +0.3 ps at SS and hold +10.0 ps at FF (T32).
 - The top's fourth pass (run `top_fourth_pass`) routes that global route in detail. The router
   went from 57,125 markers to 194 in twenty iterations (five hours at eight threads, beside
-  other runs) without converging. The routed repair, which lays the markers' nets again,
-  has not run on it.
+  other runs) without converging. On its extraction setup is -229.2 ps at SS and -92.5 ps at FF,
+  hold -27.5 ps at FF, with 2,694 slew misses: the line memories are clocked about 270 ps after the
+  registers they feed, and the routed wires are heavier than global route's estimate. The routed
+  repair, which lays the markers' nets again, has not run on it.
 - Flat timing across both levels fails in the functional mode (setup -583.6 ps at SS on a long net
   into a pipe, hold -123.6 ps at FF) and on hold in shift mode, on the top's third pass.
 - The late kit update's ECO on the pipe, run from start to end as committed (run
