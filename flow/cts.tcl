@@ -175,7 +175,7 @@ proc register_mean_arrival {} {
   }
   return [expr {$sum / $count}]
 }
-if {[info exists clock_macro_offset] && [llength $macro_pins]} {
+if {[info exists clock_macro_offset] && ![info exists clock_macro_feed_spacing] && [llength $macro_pins]} {
   set_propagated_clock [all_clocks]
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
@@ -203,6 +203,112 @@ if {[info exists clock_macro_offset] && [llength $macro_pins]} {
     set arrival [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
     set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
     puts [format "macro %-40s clock %6.1f ps, registers' mean %6.1f ps, from %s" $name $arrival $mean [$driver getName]]
+  }
+}
+# A level may instead feed each macro's buffer by a chain of repeaters, at most the level's
+# spacing apart, from the tree net on the path to its nearest leaf that brings its clock pin
+# nearest the registers' mean less the offset. Climbing alone hangs the buffer on one long
+# wire from a net further up, whose delay does not scale with the corner as the cells' do:
+# on the top, line memory 1 hung from its leaf's parent net, which had taken two repair
+# buffers on a long wire, and its clock pin arrived 240 ps after the registers' mean at SS
+# after global route (run top_fourth_pass).
+proc macro_feed_chain {name from to spacing} {
+  set dx [expr {[lindex $to 0] - [lindex $from 0]}]
+  set dy [expr {[lindex $to 1] - [lindex $from 1]}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(0, int(ceil($length / double([um_to_dbu $spacing]))) - 1)}]
+  set chain {}
+  for {set index 1} {$index <= $count} {incr index} {
+    # Across first, at the tap's height, then up or down to the buffer
+    set distance [expr {$length * $index / double($count + 1)}]
+    if {$distance <= abs($dx)} {
+      set rx [expr {[lindex $from 0] + round(($dx < 0 ? -1 : 1) * $distance)}]
+      set ry [lindex $from 1]
+    } else {
+      set rx [lindex $to 0]
+      set ry [expr {[lindex $from 1] + round(($dy < 0 ? -1 : 1) * ($distance - abs($dx)))}]
+    }
+    set repeater [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_block_buffer] "${name}_feed_$index"]
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    lappend chain $repeater
+  }
+  return $chain
+}
+proc connect_feed_chain {chain tap input name} {
+  set previous $tap
+  set index 1
+  foreach repeater $chain {
+    set net [odb::dbNet_create $::block "${name}_feed_${index}_net"]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $net
+    set previous $net
+    incr index
+  }
+  $input disconnect
+  $input connect $previous
+}
+proc remove_feed_chain {chain input} {
+  $input disconnect
+  foreach repeater $chain {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+if {[info exists clock_macro_feed_spacing] && [llength $macro_pins]} {
+  set_propagated_clock [all_clocks]
+  foreach buffer $macro_buffers iterm $macro_pins {
+    set name [[$iterm getInst] getName]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set input [$buffer findITerm A]
+    set start [$input getNet]
+    # Taps: the tree nets from the root down to the buffer's own
+    set taps {}
+    set net $start
+    while {1} {
+      set taps [linsert $taps 0 $net]
+      if {$net eq $tree_net} break
+      set driver [[$net getFirstOutput] getInst]
+      if {[$driver findITerm A] eq "NULL"} break
+      set net [[$driver findITerm A] getNet]
+    }
+    set best {}
+    set best_gap inf
+    set to [$buffer getLocation]
+    foreach tap $taps {
+      set chain [macro_feed_chain [$buffer getName] [[[$tap getFirstOutput] getInst] getLocation] $to $clock_macro_feed_spacing]
+      connect_feed_chain $chain $tap $input [$buffer getName]
+      estimate_parasitics -placement
+      set target [expr {[register_mean_arrival] - $clock_macro_offset}]
+      set gap [expr {[get_property $pin arrival_max_rise] - $target}]
+      puts [format "macro %-24s from %-36s %d repeaters, %+.1f ps against the target" $name [$tap getName] [llength $chain] $gap]
+      if {abs($gap) < abs($best_gap)} {
+        set best $tap
+        set best_gap $gap
+      }
+      remove_feed_chain $chain $input
+    }
+    set chain [macro_feed_chain [$buffer getName] [[[$best getFirstOutput] getInst] getLocation] $to $clock_macro_feed_spacing]
+    connect_feed_chain $chain $best $input [$buffer getName]
+    # Tree buffers left without a load by the move go.
+    set net $start
+    while {$net ne "NULL" && $net ne $tree_net && $net ne $best && [llength [lsearch -all -inline [lmap it [$net getITerms] {$it isInputSignal}] 1]] == 0} {
+      set output [$net getFirstOutput]
+      if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} break
+      set driver [$output getInst]
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $above
+    }
+    estimate_parasitics -placement
+    set mean [register_mean_arrival]
+    puts [format "macro %-40s clock %6.1f ps, registers' mean %6.1f ps, fed from %s by %d repeaters, input slew %.1f ps" \
+      $name [get_property $pin arrival_max_rise] $mean [$best getName] [llength $chain] [get_property [get_pins [$buffer getName]/A] slew_max_rise]]
   }
 }
 # A level may pull late leaves in: a leaf whose registers arrive more than the tolerance (ps

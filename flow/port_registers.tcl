@@ -325,4 +325,75 @@ proc place_port_registers {patterns {companion_patterns {}}} {
       [llength $fanout($name)] {*}[lmap value $target($name) {expr {$value / double($dbu)}}] $port_count($name)]
   }
   puts "port registers: [llength $registers], cells moved: $moved, buffers removed: [llength $buffers]"
+
+  # A register whose output reaches its port through its own cells and other logic as well
+  # drives its port cells alone, and the other loads by a buffer beside it. On one net, the
+  # repair after this buffered the register's output down to the strip, and its port's
+  # inverter then hung from the far end of those buffers and back, 450 ps of the path to
+  # the ready port (trial T33).
+  if {[info exists ::port_register_split_buffer]} {
+    set master [[ord::get_db] findMaster $::port_register_split_buffer]
+    # Buffers that global placement's repair put on the outputs of these registers served
+    # their old places, and the port cells may hang from one of them, so they go first.
+    set output_buffers {}
+    foreach register $registers {
+      if {[llength $fanout([$register getName])] == 0} continue
+      set queue {}
+      foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+      while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set inst [$load getInst]
+          if {![regexp {^BUFx} [[$inst getMaster] getName]] || [$inst getName] in $output_buffers} continue
+          lappend output_buffers [$inst getName]
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend queue $output
+          }
+        }
+      }
+    }
+    if {[llength $output_buffers]} {
+      remove_buffers {*}$output_buffers
+    }
+    set split 0
+    foreach register $registers {
+      set name [$register getName]
+      if {[llength $fanout($name)] == 0} continue
+      foreach iterm [$register getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set own 0
+        set others {}
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          if {[[$load getInst] getName] in $fanout($name)} {
+            incr own
+          } else {
+            lappend others $load
+          }
+        }
+        if {$own == 0 || [llength $others] == 0 || [llength [$net getBTerms]]} continue
+        set buffer [odb::dbInst_create $block $master "port_split_$split"]
+        set far [odb::dbNet_create $block "port_split_${split}_net"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far
+        foreach load $others {
+          $load disconnect
+          $load connect $far
+        }
+        lassign $target($name) x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr split
+      }
+    }
+    puts "port registers' outputs split from their port cells: $split, after [llength $output_buffers] buffers on them removed"
+  }
 }

@@ -83,6 +83,10 @@ set place_density 0.62
 # 50 um tall. On the kit's mean RC the lanes and buses that cross the row read about 300 ps
 # of slew and were split over the pipes.
 set vertical_wire_layer M7
+# Wire capacitance scaled to what the route's extraction gives. Against global route's own
+# estimate of the same nets, the fourth pass's routed nets of over 2 fF extracted 13% to 27%
+# more capacitance (medians by size), and about the same resistance (run top_fourth_pass).
+set wire_capacitance_scale 1.2
 # Inputs get a BUFx12f before global placement, so that its repair sees the drivers of the
 # nets that cross the row.
 set input_port_buffer BUFx12f_ASAP7_75t_R
@@ -111,6 +115,9 @@ set port_registers {u_intake.u_cmd_register.in_ready* u_intake.u_cmd_register.he
 # (-606.7 ps placed, run top_intake_copy_place), so the copies go with the readies, and the
 # only path back from the strip is the consumers' ready.
 set port_register_companions {u_intake.u_cmd_register.occupancy* u_intake.u_pf_register.occupancy*}
+# A ready register drives its port's inverter alone and the strip's readers through a buffer
+# beside it (flow/port_registers.tcl).
+set port_register_split_buffer BUFx4_ASAP7_75t_R
 # Both resets have set_max_delay bounds and no input delay.
 set async_inputs {rst_n hresetn}
 # The placed top's congestion is read after a few of the router's extra iterations.
@@ -125,7 +132,17 @@ set clock_port_buffer BUFx12_ASAP7_75t_L
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_macro_buffer BUFx4_ASAP7_75t_L
+# The memories' own buffers are BUFx12: a BUFx4 took 141 ps at SS to drive a memory's clock
+# pin (run top_fourth_pass).
+set clock_macro_buffer BUFx12_ASAP7_75t_L
+# The memories take data from registers of the strip and give it to the trackers' registers.
+# Their clock pins are aimed 40 ps ahead of the registers' mean, as in the pipe, which covers
+# their 50 ps input hold, and fed by a chain of repeaters at most this far apart (um). Hung
+# from the nearest leaf's parent, line memory 1 was clocked 240 ps after the mean at SS, and
+# its read paths missed setup by 229 ps routed (run top_fourth_pass).
+set clock_macro_offset 40
+set clock_macro_tolerance 10
+set clock_macro_feed_spacing 40
 set clock_cluster_size 12
 set clock_cluster_diameter 30
 # The pipes leave the tree too. Each takes one BUFx12 from the port buffer's net, and the
@@ -175,11 +192,17 @@ set layer_adjustments {M1 0.0 M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # the pipe row better than the route does (about 800 slew misses at global route, 26 after
 # the tree), and setup went from -139.3 to -7.6 ps there (run top_fourth_pass_trials, T28).
 set grt_setup_margin 0
+# Setup repair there took out or resized the buffers that the slew repair had put on the valid
+# net from the strip into pipe 3, which then reached the pipe's pin with 599.7 ps of slew and
+# missed setup by 69.2 ps (trial T35), so slew is mended once more after the timing repairs.
+set grt_repair_design_again 1
 # The first pass takes five of the router's extra iterations: twenty had not ended after 45
 # minutes, each later one slower than the last.
 set route_congestion_iterations 5
 set clear_clock_rules 1
-set route_threads 8
+# The top's route runs alone, after the pipe's: at eight threads it took five hours (run
+# top_fourth_pass), so it takes all but one of the machine's fifteen cores.
+set route_threads 14
 # The route runs until it converges or for twenty iterations, and the routed repair lays
 # again the nets of whatever markers are left.
 set route_end_iteration 19
