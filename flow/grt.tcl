@@ -85,11 +85,6 @@ if {[info exists grt_setup_margin] && !$overflow} {
     source flow/hold_mend.tcl
     puts "hold mend: [mend_hold_round $hold_margin 20] delay cells"
   }
-  # A level may mend slew once more after the timing repairs, which may take out or resize the
-  # buffers that the first pass put in.
-  if {[info exists grt_repair_design_again] && $grt_repair_design_again} {
-    repair_design
-  }
   global_route -start_incremental -allow_congestion
   detailed_placement
   file delete $out/reports/grt_congestion.rpt

@@ -192,10 +192,6 @@ set layer_adjustments {M1 0.0 M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # the pipe row better than the route does (about 800 slew misses at global route, 26 after
 # the tree), and setup went from -139.3 to -7.6 ps there (run top_fourth_pass_trials, T28).
 set grt_setup_margin 0
-# Setup repair there took out or resized the buffers that the slew repair had put on the valid
-# net from the strip into pipe 3, which then reached the pipe's pin with 599.7 ps of slew and
-# missed setup by 69.2 ps (trial T35), so slew is mended once more after the timing repairs.
-set grt_repair_design_again 1
 # The first pass takes five of the router's extra iterations: twenty had not ended after 45
 # minutes, each later one slower than the last.
 set route_congestion_iterations 5
