@@ -108,7 +108,7 @@ build/$(1)/gplace.hash: FORCE build/$(1)/pdn.hash flow/global_place.tcl flow/sca
 build/$(1)/5_1_gplace.odb: build/$(1)/gplace.hash | build/$(1)/4_pdn.odb
 	$$(call openroad_stage,$(1),gplace,flow/global_place.tcl)
 
-build/$(1)/place.hash: FORCE build/$(1)/gplace.hash flow/place.tcl
+build/$(1)/place.hash: FORCE build/$(1)/gplace.hash flow/place.tcl flow/port_registers.tcl flow/row_repeaters.tcl flow/scan_enable_tree.tcl
 	$$(stamp)
 build/$(1)/5_2_place.odb: build/$(1)/place.hash | build/$(1)/5_1_gplace.odb
 	$$(call openroad_stage,$(1),place,flow/place.tcl)

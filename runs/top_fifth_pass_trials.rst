@@ -76,8 +76,9 @@ Trials
 
 T33 ran changes 1 and 2 from the floorplan. T33c ran them from the tree stage on the fourth
 pass's placement, which was made without the scale. T35 ran all three from placement, on T33's
-global placement (nothing before placement reads the port-register step). All on the signed-off
-pipe's views.
+global placement (nothing before placement reads the port-register step). T36 ran T35's global
+route again with one more step (below). All on the signed-off pipe's views, at eight threads
+(T34 at four).
 
 Memories' clock, after the tree, at SS on the placement estimate:
 
@@ -103,22 +104,45 @@ stage's repair buffered that long net both ways. T35's placement took one such b
 split 8 register outputs, and its worst placed path moved from -337.9 ps (the ready port) to
 -91.1 ps (an occupancy register).
 
-===================================  ==========  ==========  ==========  ==========
-Stage, figure                        T32         T33c        T33         T35
-===================================  ==========  ==========  ==========  ==========
-Placement, setup WNS SS (ps)         +13.8       (T32's)     -330.5      -91.1
-Tree, setup WNS SS (ps)              -23.3       -25.0       -44.1       -9.3
-Tree, hold WNS FF (ps)               -13.8       -20.3       +10.0       +10.0
-Tree, standard cells (um2)           9,267.0     9,420.6     9,414.3     9,413.3
-Global route, overflow               0           0           0           T35_GRT_OVERFLOW
-Global route, setup WNS SS (ps)      +0.3        -40.1       -34.7       T35_GRT_SETUP
-Global route, hold WNS FF (ps)       +10.0       +10.0       +10.0       T35_GRT_HOLD
-Global route, slew misses (250 ps)   65          211         106         T35_GRT_SLEW
-Global route, cells (um2)            9,620.0     9,822.3     9,717.0     T35_GRT_CELLS
-===================================  ==========  ==========  ==========  ==========
+=================================  ========  ========  ========  ========  ========
+Stage, figure                      T32       T33c      T33       T35       T36
+=================================  ========  ========  ========  ========  ========
+Placement, setup WNS SS (ps)       +13.8     (T32's)   -330.5    -91.1     (T35's)
+Tree, setup WNS SS (ps)            -23.3     -25.0     -44.1     -9.3      (T35's)
+Tree, hold WNS FF (ps)             -13.8     -20.3     +10.0     +10.0     (T35's)
+Tree, delay cells                  2,814     2,754     2,685     2,682     (T35's)
+Tree, standard cells (um2)         9,267.0   9,420.6   9,414.3   9,413.3   (T35's)
+Global route, overflow             0         0         0         0         0
+Global route, setup WNS SS (ps)    +0.3      -40.1     -34.7     -69.2     -96.8
+Global route, setup TNS SS (ps)    0.0       -359.2    -97.7     -132.5    -1,071.5
+Global route, hold WNS FF (ps)     +10.0     +10.0     +10.0     +10.0     +10.0
+Global route, slew over 250 ps     65        211       106       99        76
+Global route, cells (um2)          9,620.0   9,822.3   9,717.0   9,730.8   9,751.7
+=================================  ========  ========  ========  ========  ========
 
 T32's figures rest on the unscaled estimate, the others on the scaled one, so the rows after
-the tree do not compare one to one: T32's +0.3 ps became -229.2 ps once routed.
+the tree do not compare one to one: T32's +0.3 ps became -229.2 ps once routed. On the scaled
+estimate, T35's global route read -163.1 ps at SS before its repair (TNS -37,469.6 ps over 153
+endpoints) and -69.2 ps after it.
+
+T35's two worst paths at global route:
+
+- ``u_intake.g_pipe[3].u_cmd_buffer...head_part[6]`` to ``u_pipe3/cmd_valid``, -69.2 ps. The
+  setup repair took out 67 buffers, among them the slew repair's buffer on this net, which
+  then reached the pipe's pin from an AND2x6 with 599.7 ps of slew (sign-off's limit is 320 ps).
+  In T33 the same path kept a BUFx16f and read -18.1 ps.
+- ``pf_data[529]`` to ``u_intake.u_pf_register.in_ready[0]``, -43.4 ps, through a 114 ps delay
+  cell that hold repair put on the input. The band's registers, placed on the mean at the tree
+  stage (+7.6 to +9.4 ps on the placement estimate), read about 55 ps ahead of it on global
+  route's estimate: the trunk to the band's tap is 43 ps faster there, while the leaves' mean
+  is later.
+
+T36 repeated T35's global route with one more slew repair after the timing repairs. It put 65
+buffers on 61 nets, most of them input nets that cross the pipe row to the intake's registers,
+and setup fell to -96.8 ps (TNS -1,071.5 ps). The step was taken back out.
+
+T35's global route, made by the committed settings, goes to the detailed route (run
+top_fifth_pass).
 
 Not run
 -------
