@@ -83,3 +83,8 @@ pipe_kit_update_eco_second,ibc_pipe,eco,8.2,0.0,2.0,,0,,"committed ECO from star
 signoff_pipe_eco_second_stopped,ibc_pipe,signoff,,,,,,,"stopped after clocks failed only on the stale pending row ibc_pipe_eco:clocks (every port-skew item passed); frozen and slack passed"
 signoff_pipe_eco_second,ibc_pipe,signoff,8.4,0.0,2.0,,0,7524.1,"SIGNOFF PASS, 28 passed (--record); port skew 37.5 ps against 47.15 ps; lock not compared in the worktree"
 top_fourth_pass,ibc_top,route,-229.2,-20187.5,-27.5,0,194,9620.0,"T32's global route (no overflow, setup +0.3 ps at SS, hold +10.0 ps at FF) routed in detail for twenty iterations at eight threads: 57,125 markers to 194 in five hours, not converged; routed repair, GDS and sign-off not run; area is at global route"
+top_fifth_pass_trials_T33,ibc_top,grt,-34.7,-97.7,10.0,0,,9717.0,"from the floorplan: memories' clocks fed by repeaters toward 40 ps ahead of the mean, wire capacitance scaled 1.2; worst the ready port pf_ready[0] through six repair buffers to the strip and back"
+top_fifth_pass_trials_T33c,ibc_top,grt,-40.1,-359.2,10.0,0,,9822.3,"T33's settings from the tree stage on the fourth pass's placement (made unscaled)"
+top_fifth_pass_trials_T34,ibc_top,place,-652.2,-70201.6,,,,,"T33 with place_density 0.5; stopped after placement"
+top_fifth_pass_trials_T35,ibc_top,grt,-69.2,-132.5,10.0,0,,9730.8,"T33 with the ready registers driving their port cells directly, from placement; worst u_pipe3/cmd_valid after setup repair took out its slew buffer (599.7 ps at the pin); goes to the detailed route"
+top_fifth_pass_trials_T36,ibc_top,grt,-96.8,-1071.5,10.0,0,,9751.7,"T35's global route with one more slew repair after the timing repairs; rejected"

@@ -19,10 +19,12 @@ copy of the buffers' occupancy (commit c9a8f84). The pipe is signed off on the s
 pass (run `pipe_fourth_pass`) with the routed repair (run `pipe_fourth_pass_repair`, flow of commit
 14d55c7) gives `SIGNOFF PASS` with 29 checks (run `signoff_pipe_repair`), and its own targets, scan
 shift and four-state checks pass. The top's GDS is still its third pass on the first-pass pipe
-(`SIGNOFF OPEN`, 21 checks passed). Its fourth pass, on the signed-off pipe's views, is routed in
-detail (run `top_fourth_pass`): global route has no overflow and +0.3 ps of setup at SS, and the
-router leaves 194 markers after twenty iterations. Its routed repair, GDS and sign-off
-are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
+(`SIGNOFF OPEN`, 21 checks passed). Its fourth pass, on the signed-off pipe's views, was routed in
+detail (run `top_fourth_pass`) and read setup -229.2 ps at SS on its extraction, from a line
+memory clocked 270 ps late and wires heavier than global route's estimate. The fifth pass feeds
+the line memories' clocks by repeaters, scales the wire estimate to the extraction and keeps the
+ready ports' inverters on their registers (run `top_fifth_pass_trials`); its detailed route is
+run `top_fifth_pass`. Its routed repair, GDS and sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
 `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
 `signoff/pending`.
 
@@ -90,7 +92,9 @@ ibc_pipe-views` and `make ibc_top-final` (one level through a stage), `make kit-
 updated kit for the ECO, checked by `make kit-update-check`), `make eco-changes` (each level's ECO
 instance changes into `runs/`), `make cases` (regenerates the test cases from the reference model).
 `build/` may be a link to a cache folder; stages are redone when the content of their inputs
-changes.
+changes. `flow/estimate_spef.tcl` writes global route's wire estimate of a checkpoint as SPEF, and
+`scripts/wire_estimate_check.py` sets it beside a route's extraction, net by net (run
+`top_fifth_pass_trials`).
 
 ### Tools
 
