@@ -107,12 +107,26 @@ proc read_checked_sdc {file} {
 # of the pipe's third pass extracted 14% more wire capacitance than global route's estimate of
 # them, and its worst path took 71 ps longer routed. A level may also estimate vertical wires
 # on one layer's RC, where its long vertical wires can run on that layer alone.
-proc read_wire_rc {} {
+# A level may apply the scale only from one checkpoint on (wire_capacitance_scale_from): its
+# placement then spreads the cells as the kit's own RC has them, and the stages from the tree on
+# repair against the scaled wires.
+set checkpoint_order {2_floorplan 3_scan 4_pdn 5_1_gplace 5_2_place 5_3_cts 5_4_grt 5_5_route 5_6_repair 6_final}
+proc read_wire_rc {{checkpoint {}}} {
   source $::platform/setRC.tcl
   if {![info exists ::wire_capacitance_scale] && ![info exists ::vertical_wire_layer]} {
     return
   }
   set scale [expr {[info exists ::wire_capacitance_scale] ? $::wire_capacitance_scale : 1.0}]
+  if {[info exists ::wire_capacitance_scale_from]} {
+    set from [lsearch -exact $::checkpoint_order $::wire_capacitance_scale_from]
+    if {$from < 0} {
+      error "wire_capacitance_scale_from: no checkpoint $::wire_capacitance_scale_from"
+    }
+    set at [lsearch -exact $::checkpoint_order $checkpoint]
+    if {$at >= 0 && $at < $from || $checkpoint eq {}} {
+      set scale 1.0
+    }
+  }
   set file [open $::platform/setRC.tcl]
   set text [read $file]
   close $file
@@ -148,7 +162,7 @@ proc load_checkpoint {name} {
   read_db $::out/$name.odb
   restrict_cells
   read_flow_constraints
-  read_wire_rc
+  read_wire_rc $name
 }
 
 proc write_checkpoint {name} {

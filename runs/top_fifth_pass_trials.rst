@@ -1,4 +1,4 @@
-Top, fifth pass: trials T33 to T35 (line memories' clock, wire estimate, ready ports)
+Top, fifth pass: trials T33 to T37 (line memories' clock, wire estimate, ready ports)
 =====================================================================================
 
 What the fourth pass's route showed
@@ -60,8 +60,8 @@ Changes
    (``clock_macro_feed_spacing``) from the tree net, on the path to the nearest leaf, that puts
    the memory's clock pin nearest that aim. Every tap is tried on the placement estimate. The
    pipe sets no feed spacing and keeps its climb.
-2. ``wire_capacitance_scale 1.2`` at the top, as the pipe has 1.14. Every stage's estimate
-   reads it, placement's too.
+2. ``wire_capacitance_scale 1.2`` at the top, as the pipe has 1.14. In T33 to T36 every stage's
+   estimate read it, placement's too; after T37 only the stages from the tree on do.
 3. Found in T33 (below): a ready register's port inverter hung from the far end of a chain of
    repair buffers that ran down to the strip and back. The port-register step now takes out
    the buffers that global placement's repair put on those registers' outputs, and gives each
@@ -141,8 +141,52 @@ T36 repeated T35's global route with one more slew repair after the timing repai
 buffers on 61 nets, most of them input nets that cross the pipe row to the intake's registers,
 and setup fell to -96.8 ps (TNS -1,071.5 ps). The step was taken back out.
 
-T35's global route, made by the committed settings, goes to the detailed route (run
+T35's global route, made by the settings of commit 9018985, went to the detailed route (run
 top_fifth_pass).
+
+T37: placement on the kit's RC
+-------------------------------
+
+T35's detailed route (run top_fifth_pass) converged far more slowly than the fourth pass's: 6,142
+markers after iteration 8 against 2,022, most of them M2 shorts and end-of-line keep-outs. T35's
+cells stood closer together in the middle of the strip than T32's. Standard-cell area per 50 um
+of strip at global route (um2):
+
+.. code-block:: text
+
+   x (um)        0     50    100    150    200    250    300    350    400    450    500
+   T32 (4th)   502    719    866  1,072    999  1,048    993    748    516    538    340
+   T35         437    699    776  1,212  1,105  1,099  1,140    868    720    296     25
+
+Placed on the scaled estimate, the timing-driven placer drew the strip together toward its middle
+and left its east end almost empty. The scale now applies from the placed checkpoint on
+(``wire_capacitance_scale_from 5_2_place``): global placement and placement read the kit's own RC,
+and the tree, global route and everything after read the scaled wires. T37 ran this from global
+placement (the floorplan and grid do not read the wire RC), at two threads beside the route. Its
+placement reproduced T32's spread and timing (+13.8 ps at SS, 8,481.3 um2 placed), with the
+ready ports' eight split outputs of T35.
+
+=================================  ========  ========
+Stage, figure                      T35       T37
+=================================  ========  ========
+Placement, setup WNS SS (ps)       -91.1     +13.8
+Tree, setup WNS SS (ps)            -9.3      -10.0
+Tree, hold WNS FF (ps)             +10.0     -20.3
+Tree, delay cells                  2,682     2,716
+Global route, overflow             0         0
+Global route, setup WNS SS (ps)    -69.2     -33.9
+Global route, setup TNS SS (ps)    -132.5    -374.8
+Global route, hold WNS FF (ps)     +10.0     +10.0
+Global route, slew over 250 ps     99        176
+Global route, delay cells          3,391     3,122
+Global route, cells (um2)          9,730.8   9,804.0
+Global route, strip middle (%)     77.8      77.3
+=================================  ========  ========
+
+T37's worst paths at global route are the pipe's ready into the top's ``res_ready[3]`` port
+(-33.9 ps), the residual inputs into pipe 2 (-29.0 to -7.7 ps) and a few tracker paths (-24.7 ps
+at most). Its global route is the start of the next detailed route; it was not routed in this
+pass.
 
 Not run
 -------

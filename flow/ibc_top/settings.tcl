@@ -87,6 +87,12 @@ set vertical_wire_layer M7
 # estimate of the same nets, the fourth pass's routed nets of over 2 fF extracted 13% to 27%
 # more capacitance (medians by size), and about the same resistance (run top_fourth_pass).
 set wire_capacitance_scale 1.2
+# The stages from the tree on read it, as the placed checkpoint is loaded there. Placed on the
+# scaled estimate, the strip's cells drew together toward its middle (about 48% of the densest
+# 50 um of strip against 43%, and its east end almost empty), and the route left 6,142 markers
+# after nine iterations against 2,022 (runs top_fifth_pass, top_fourth_pass; trial T37 in run
+# top_fifth_pass_trials).
+set wire_capacitance_scale_from 5_2_place
 # Inputs get a BUFx12f before global placement, so that its repair sees the drivers of the
 # nets that cross the row.
 set input_port_buffer BUFx12f_ASAP7_75t_R
