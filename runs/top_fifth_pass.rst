@@ -1,0 +1,45 @@
+Top, fifth pass: detailed route of T35 (in progress at this record)
+===================================================================
+
+What ran
+--------
+
+T35's global route (run top_fifth_pass_trials; settings of commit 9018985: the memories' clocks
+fed by repeaters, the wire capacitance scaled 1.2 at every stage, the ready registers driving
+their port cells directly) was routed in detail with ``flow/drt.tcl`` at 14 threads
+(``route_threads``), from 23:30, alone on the machine but for the T37 trial at two threads and a
+CI trial at low priority. The stage goes on by itself to the routed repair, the GDS and the
+views.
+
+Markers after each iteration, and each iteration's time, as the router's log gave them at 02:46:
+
+.. code-block:: text
+
+   iteration   0       1       2       3       4      5      6      7      8      9      10     11
+   markers     59,765  25,509  24,130  11,693  9,107  7,581  6,937  6,558  6,142  5,526  4,011  2,804
+   minutes     21.8    23.2    12.0    13.4    11.8   12.7   12.3   12.8   8.5    14.1   15.5   21.3
+
+   fourth pass 57,125  19,703  16,974  6,134   4,164  3,084  2,588  2,240  2,022  1,672  1,140  826
+
+Iteration 0 took 21.8 minutes at 14 threads against 29.3 at eight in the fourth pass (12.9 cores
+busy on average); from iteration 4 on, 3.8 to 8.7 cores were busy, fewer as the markers
+thinned. The router peaked
+at 27.4 GB.
+
+What it showed
+--------------
+
+The markers fell far more slowly than in the fourth pass, mostly M2 shorts (1,286 of 6,142 after
+iteration 8) and end-of-line keep-outs on M2 to M4. T35's cells stand closer together in the
+middle of the strip than T32's and leave its east end almost empty (run top_fifth_pass_trials,
+T37): the placer had read the scaled wire estimate. The flow now scales the estimate only from
+the placed checkpoint on (commit 1ce2c4d), and its global route (T37) is the start of the next
+detailed route.
+
+Not yet read
+------------
+
+At this record the route had eight iterations to go, at 15 to 21 minutes each. Its markers at
+the end, its timing on its own extraction (which would show whether the 1.2 scale now matches the
+routed wires), the routed repair, the GDS, the views and the sign-off run are not known here. The
+route is not the flow of the current commit: it rebuilds from commit 9018985.

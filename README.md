@@ -23,8 +23,9 @@ shift and four-state checks pass. The top's GDS is still its third pass on the f
 detail (run `top_fourth_pass`) and read setup -229.2 ps at SS on its extraction, from a line
 memory clocked 270 ps late and wires heavier than global route's estimate. The fifth pass feeds
 the line memories' clocks by repeaters, scales the wire estimate to the extraction and keeps the
-ready ports' inverters on their registers (run `top_fifth_pass_trials`); its detailed route is
-run `top_fifth_pass`. Its routed repair, GDS and sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
+ready ports' inverters on their registers (run `top_fifth_pass_trials`). Its global route has no
+overflow and -33.9 ps of setup at SS on the scaled estimate (trial T37); its detailed route,
+routed repair, GDS and sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
 `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
 `signoff/pending`.
 
@@ -138,6 +139,16 @@ checks.
   hold -27.5 ps at FF, with 2,694 slew misses: the line memories are clocked about 270 ps after the
   registers they feed, and the routed wires are heavier than global route's estimate. The routed
   repair, which lays the markers' nets again, has not run on it.
+- The top's fifth pass (runs `top_fifth_pass_trials` and `top_fifth_pass`). Set beside the
+  fourth pass's extraction, global route's estimate read 13% to 27% too little capacitance on nets
+  over 2 fF, so the top now scales it by 1.2 from the placed checkpoint on. The line memories'
+  clocks climb to 25 to 40 ps ahead of the registers' mean through chains of repeaters, and the
+  ready registers drive their port inverters directly (their worst placed path was -337.9 ps
+  through six repair buffers to the strip and back). Global route of the current flow (T37): no
+  overflow, setup -33.9 ps at SS (TNS -374.8 ps), hold +10.0 ps at FF. An earlier trial placed on
+  the scaled estimate (T35) drew the strip's cells toward its middle, and its detailed route (run
+  `top_fifth_pass`, 14 threads) had 2,804 markers after twelve of twenty iterations against 826 in
+  the fourth pass; its end was not read when this was written. T37 has not been routed.
 - Flat timing across both levels fails in the functional mode (setup -583.6 ps at SS on a long net
   into a pipe, hold -123.6 ps at FF) and on hold in shift mode, on the top's third pass.
 - The late kit update's ECO on the pipe, run from start to end as committed (run
