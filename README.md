@@ -142,7 +142,7 @@ checks.
 - The top's fifth pass (runs `top_fifth_pass_trials` and `top_fifth_pass`). Set beside the
   fourth pass's extraction, global route's estimate read 13% to 27% too little capacitance on nets
   over 2 fF, so the top now scales it by 1.2 from the placed checkpoint on. The line memories'
-  clocks climb to 25 to 40 ps ahead of the registers' mean through chains of repeaters, and the
+  clocks arrive 23 to 41 ps ahead of the registers' mean, fed through chains of repeaters, and the
   ready registers drive their port inverters directly (their worst placed path was -337.9 ps
   through six repair buffers to the strip and back). Global route of the current flow (T37): no
   overflow, setup -33.9 ps at SS (TNS -374.8 ps), hold +10.0 ps at FF. An earlier trial placed on
