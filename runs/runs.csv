@@ -89,4 +89,4 @@ top_fifth_pass_trials_T34,ibc_top,place,-652.2,-70201.6,,,,,"T33 with place_dens
 top_fifth_pass_trials_T35,ibc_top,grt,-69.2,-132.5,10.0,0,,9730.8,"T33 with the ready registers driving their port cells directly, from placement; worst u_pipe3/cmd_valid after setup repair took out its slew buffer (599.7 ps at the pin); goes to the detailed route"
 top_fifth_pass_trials_T36,ibc_top,grt,-96.8,-1071.5,10.0,0,,9751.7,"T35's global route with one more slew repair after the timing repairs; rejected"
 top_fifth_pass_trials_T37,ibc_top,grt,-33.9,-374.8,10.0,0,,9804.0,"scale from the placed checkpoint on: placement on the kit's RC (+13.8 ps, spread as in the fourth pass), tree and global route scaled; two threads beside the route; not routed"
-top_fifth_pass,ibc_top,route,,,,0,2804,9730.8,"T35's global route (flow of commit 9018985) in detailed route at 14 threads from 23:30: 59,765 markers to 2,804 after twelve of twenty iterations when recorded; peak 27.4 GB; end, extraction and routed repair not read here; area is at global route"
+top_fifth_pass,ibc_top,route,,,,0,2064,9730.8,"T35's global route (flow of commit 9018985) in detailed route at 14 threads from 23:30: 59,765 markers to 2,064 after fourteen of twenty iterations; stopped at 04:02 in iteration 14 (no database written); peak 27.4 GB; area is at global route"

@@ -147,8 +147,9 @@ checks.
   through six repair buffers to the strip and back). Global route of the current flow (T37): no
   overflow, setup -33.9 ps at SS (TNS -374.8 ps), hold +10.0 ps at FF. An earlier trial placed on
   the scaled estimate (T35) drew the strip's cells toward its middle, and its detailed route (run
-  `top_fifth_pass`, 14 threads) had 2,804 markers after twelve of twenty iterations against 826 in
-  the fourth pass; its end was not read when this was written. T37 has not been routed.
+  `top_fifth_pass`, 14 threads) had 2,064 markers after fourteen of twenty iterations against 440 in
+  the fourth pass, and was stopped in its fifteenth, before the session's end, with no database
+  written. T37 has not been routed.
 - Flat timing across both levels fails in the functional mode (setup -583.6 ps at SS on a long net
   into a pipe, hold -123.6 ps at FF) and on hold in shift mode, on the top's third pass.
 - The late kit update's ECO on the pipe, run from start to end as committed (run
