@@ -45,4 +45,7 @@ session did, and the flow had already moved on to T37. The router writes its dat
 the end, so this run left none: its markers at the end, its timing on its own extraction (which
 would show whether the 1.2 scale matches the routed wires), the routed repair, the GDS and the
 views were not reached. The route rebuilds from commit 9018985. The committed flow's floorplan to
-global route was then run in the build folder, for the next detailed route.
+global route was then run in the build folder at eight threads, the count ``make`` uses, for the
+next detailed route (04:02 to 05:03). It gave T37's figures, which ran at two threads: placed
++13.8 ps, global route with no overflow, setup -33.9 ps (TNS -374.8 ps) at SS, hold +10.0 ps at
+FF, 176 pins over the 250 ps target, 9,804.0 um2.
