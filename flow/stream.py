@@ -2,16 +2,19 @@
 # (klayout -zz -r flow/stream.py -rd tech_file=... -rd def_file=... and so on; block_gds_files
 # may be empty)
 
+import os
 import sys
 
 import pya
 
-# The platform's layer map, with the LEF files named by path: the platform's .lyt names
-# them relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias.
+# The platform's layer map, with the LEF files named by absolute path: the reader looks for a
+# relative one from the DEF's folder, where a block's abstract in the build folder is not
+# found (a dummy macro then stands in for it), and the platform's .lyt names its own that way
+# too, so that a DEF streamed from elsewhere loses its vias.
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split(",")
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files.split(",")]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
