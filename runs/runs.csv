@@ -90,3 +90,5 @@ top_fifth_pass_trials_T35,ibc_top,grt,-69.2,-132.5,10.0,0,,9730.8,"T33 with the 
 top_fifth_pass_trials_T36,ibc_top,grt,-96.8,-1071.5,10.0,0,,9751.7,"T35's global route with one more slew repair after the timing repairs; rejected"
 top_fifth_pass_trials_T37,ibc_top,grt,-33.9,-374.8,10.0,0,,9804.0,"scale from the placed checkpoint on: placement on the kit's RC (+13.8 ps, spread as in the fourth pass), tree and global route scaled; two threads beside the route; not routed"
 top_fifth_pass,ibc_top,route,,,,0,2064,9730.8,"T35's global route (flow of commit 9018985) in detailed route at 14 threads from 23:30: 59,765 markers to 2,064 after fourteen of twenty iterations; stopped at 04:02 in iteration 14 (no database written); peak 27.4 GB; area is at global route"
+top_fifth_pass_route,ibc_top,route,,,,0,755,9804.0,"T37's global route (flow of commit ec4a6cb) in detailed route at 14 threads from 05:43: 51,470 markers to 755 after fourteen of twenty iterations; stopped at 09:30 in iteration 14 (no database written); peak 27.2 GB; area is at global route"
+top_eco_trial,ibc_top,eco,-333.3,-61611.5,-40.9,,,,"trial of the kit update's ECO on the fourth pass's routed top (no routed repair): slack on the updated extraction before repair; stopped at the port-register step (223 registers outside the window with no leaf to move to)"

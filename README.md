@@ -24,8 +24,10 @@ detail (run `top_fourth_pass`) and read setup -229.2 ps at SS on its extraction,
 memory clocked 270 ps late and wires heavier than global route's estimate. The fifth pass feeds
 the line memories' clocks by repeaters, scales the wire estimate to the extraction and keeps the
 ready ports' inverters on their registers (run `top_fifth_pass_trials`). Its global route has no
-overflow and -33.9 ps of setup at SS on the scaled estimate (trial T37); its detailed route,
-routed repair, GDS and sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
+overflow and -33.9 ps of setup at SS on the scaled estimate (trial T37); its detailed route went
+from 51,470 markers to 755 in fourteen iterations and was stopped before the session's end with no
+database written (run `top_fifth_pass_route`), so its routed repair, GDS and sign-off are still to
+run. The pipe's late kit update ECO passes sign-off on the updated kit (run
 `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
 `signoff/pending`.
 
@@ -149,7 +151,18 @@ checks.
   the scaled estimate (T35) drew the strip's cells toward its middle, and its detailed route (run
   `top_fifth_pass`, 14 threads) had 2,064 markers after fourteen of twenty iterations against 440 in
   the fourth pass, and was stopped in its fifteenth, before the session's end, with no database
-  written. T37 has not been routed.
+  written. T37's own detailed route (run `top_fifth_pass_route`, 14 threads) went from 51,470
+  markers to 755 in fourteen iterations, about 40% above the fourth pass from the fourth iteration
+  on, and was stopped 20% into its fifteenth, since the rest could not end before the session;
+  no database was written. Its iterations grew from 7 to 28 minutes as the markers thinned.
+- A trial of the late kit update's ECO on the fourth pass's routed top (run `top_eco_trial`)
+  stopped, as it should, at its port-register step: 300 of 727 port registers stood outside the
+  window there and 223 had no leaf near enough to move to. On the way it read the updated
+  extraction about 100 ps worse at SS than the stock one (-333.3 ps against -229.2 ps), about
+  three times what the update cost the pipe, so the top needs that margin or more repair in its
+  ECO.
+- Flat timing of the fourth pass's routed top with the signed-off pipe, at FF in the functional
+  mode only (run `top_flat_timing_fourth`): the pipe's own paths keep their +1.1 ps of hold.
 - Flat timing across both levels fails in the functional mode (setup -583.6 ps at SS on a long net
   into a pipe, hold -123.6 ps at FF) and on hold in shift mode, on the top's third pass.
 - The late kit update's ECO on the pipe, run from start to end as committed (run
