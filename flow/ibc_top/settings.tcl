@@ -205,9 +205,13 @@ set clear_clock_rules 1
 # The top's route runs alone, after the pipe's: at eight threads it took five hours (run
 # top_fourth_pass), so it takes all but one of the machine's fifteen cores.
 set route_threads 14
-# The route runs until it converges or for twenty iterations, and the routed repair lays
-# again the nets of whatever markers are left.
-set route_end_iteration 19
+# The route runs until it converges or for twelve iterations, and the routed repair lays
+# again the nets of whatever markers are left. Later iterations took longer each and gained
+# little: 24.5 and 28.3 minutes for iterations 12 and 13, which took 1,128 markers to 755
+# (run top_fifth_pass_route), and the fourth pass's last six took 440 to 194 (run
+# top_fourth_pass). Twenty iterations took the route past what a session can hold together
+# with the stages after it; twelve took 168 minutes.
+set route_end_iteration 11
 set route_violations_allowed 1
 
 # Repair on the routed database (flow/route_repair.tcl), with the pipe's steps and margins
