@@ -155,6 +155,17 @@ checks.
   markers to 755 in fourteen iterations, about 40% above the fourth pass from the fourth iteration
   on, and was stopped 20% into its fifteenth, since the rest could not end before the session;
   no database was written. Its iterations grew from 7 to 28 minutes as the markers thinned.
+  The top's route now ends after twelve iterations (168 minutes in that run), and the routed
+  repair lays the rest again in a stage of its own, so that each fits a session and saves its
+  database.
+- A trial of the routed repair on the fourth pass's route (run `top_repair_trial`), the stage's
+  first run at the top's size: Vt swaps took setup TNS at SS from -20,200 ps to -4,239 ps, and 46
+  clock-pin buffers and 118 delay cells went in; hold TNS at FF fell from -1,268.5 ps to
+  -453.2 ps, but its worst path read -44.6 ps against -27.5 ps before the new nets were routed,
+  which was not traced. The repair's route took the nets of 144 markers and 164 changed nets out
+  and, after two restarts on pins without access points, its first iteration over the whole top
+  took 15.7 minutes and left 7,041 markers; eleven iterations in about 75 minutes took them to
+  342, and the trial was stopped there, unconverged, before the session's end.
 - A trial of the late kit update's ECO on the fourth pass's routed top (run `top_eco_trial`)
   stopped, as it should, at its port-register step: 300 of 727 port registers stood outside the
   window there and 223 had no leaf near enough to move to. On the way it read the updated
