@@ -103,3 +103,8 @@ top_sixth_pass_trials_T41,ibc_top,grt,39.2,0.0,10.0,0,,9746.6,"T40 with the repa
 top_sixth_pass_trials_T42,ibc_top,grt,15.7,0.0,10.0,0,,9743.0,"T40 with the repair at global route aiming 25 ps above zero; 42 slew misses"
 top_sixth_pass_trials_T43,ibc_top,grt,38.9,0.0,10.0,0,,9759.2,"T40 with the repair at global route aiming 100 ps above zero; 33 slew misses; worst the same residual lanes; rejected (no gain over T41)"
 top_sixth_pass_grt,ibc_top,grt,39.2,0.0,10.0,0,,9746.6,"committed flow (commit 1a3e974) by make ibc_top-grt at eight threads in the build folder: T41's figures exactly; not routed"
+top_sixth_pass_route,ibc_top,route,,,,0,,,"make ibc_top-route on the sixth pass's global route (T41) at 14 threads from 17:22; stopped by hand at 17:32 in the first iteration (46,208 markers at 50%, against 36,338 for the fifth pass) to give the machine to the strip trials; no database written"
+top_seventh_pass_trials_T44,ibc_top,grt,16.3,0.0,10.0,0,,10175.3,"strip utilization 0.25 (60.48 um strip, die 151,418 um2), eight threads; placement spread wider, 429 um2 more cells than T41, M6 still 90% to 112% of its tracks over x 150 to 380 um; rejected"
+top_seventh_pass_trials_T45,ibc_top,grt,7.5,0.0,10.0,0,,9782.2,"strip utilization 0.22 (68.58 um strip), six threads; middle third of the strip at 60% of M4 and 45% of M6 (T41 76% and 76%); die 155,712 um2 over the 155,000 um2 outline goal; not taken"
+top_seventh_pass_trials_T46,ibc_top,grt,17.9,0.0,10.0,0,,9586.7,"strip utilization 0.23 (65.34 um strip, die 153,994 um2), eight threads beside the committed flow; 55 and 39 bins of the strip at 95% or more of their M4 and M6 tracks (T41 62 and 33); not taken"
+top_seventh_pass_grt,ibc_top,grt,11.6,0.0,10.1,0,,9695.0,"committed flow with the strip at 0.225 (66.96 um strip, die 530.064 x 292.14 um, 154,853 um2) by make at eight threads in the build folder; middle third of the strip at 60% of M4 and 49% of M6; 25 and 13 full bins; 36 slew misses"

@@ -29,8 +29,12 @@ set memory_channel 6.48
 # along the row and the scan chains of the pipes, so its horizontal tracks and not its
 # cells set its height: at 55% the placed route overflowed by 116,564, and at 38% (40.5
 # um) the third pass still overflowed on M4 and M2 in the strip. At 30% (50.76 um) the
-# route after the tree had no overflow (run top_fourth_pass_trials, T17 onward).
-set strip_utilization 0.30
+# route after the tree had no overflow (run top_fourth_pass_trials, T17 onward), but the
+# fifth pass's route left 1,159 markers where global route's guides asked for 90% to 110%
+# of the M4 and M6 tracks across the strip's middle third. At 22% (68.58 um) that slice
+# asked for 60% of M4 and 45% of M6, but the die passed the outline goal; 22.5% (66.96 um)
+# is the nearest inside it and asks for 60% and 49% (run top_seventh_pass_trials).
+set strip_utilization 0.225
 set growth 1.15
 set aspect_target 2.0
 set aspect_tolerance 0.25
