@@ -6,12 +6,14 @@ inside it. Each decoder of the chip holds one. The ports, fields, registers and 
 in *Rhodolite-IBC interface*, and the design itself in *Rhodolite-IBC plan*. The design is not signed
 off (see Sign-off status).
 
-The plan set the outline at about 440 x 245 um. The top of the third pass is 526.608 x 263.520 um,
-because the pipes came out wider than planned, the line memories stand at the two ends of the pipe
-row instead of along the south edge, and the strip needs 40.5 um of height for the wiring along the
-row. The outline's goal is at most 155,000 um\ :sup:`2`. The pipe's outline is now fixed at 110.16 x
-218.70 um (it was 109.296 x 216.54 um), and the next top is built around it with a taller strip, so
-take the top's outline as provisional until the top is signed off.
+The plan set the outline at about 440 x 245 um. The top of the third pass, the last one taken to a
+GDS, is 526.608 x 263.520 um, because the pipes came out wider than planned, the line memories
+stand at the two ends of the pipe row instead of along the south edge, and the strip needs height
+for the wiring along the row. The outline's goal is at most 155,000 um\ :sup:`2`. The pipe's
+outline is now fixed at 110.16 x 218.70 um, and the top's current flow sets a die of 530.064 x
+292.140 um (154,853 um\ :sup:`2`) around it, with a 66.96 um strip, whose horizontal tracks the
+buses along the row need (runs ``top_seventh_pass_trials`` and ``top_seventh_pass_grt``). Take the
+top's outline as provisional until the top is signed off.
 
 Placement and pins
 ------------------

@@ -911,9 +911,13 @@ repair (run ``pipe_fourth_pass``). In the third pass the tree and repair had tak
 them, and 196 at the banks. The fourth pass clocks the banks ahead of their registers, regroups the
 scan chains by clock leaf and mends the last hold misses with the kit's delay cells (see *Clocks,
 modes and resets* and *Scan and clock gating*), and needs 1,323 delay cells for hold.
-The top's die is 526.608 x 263.520 um, set from
-its own cell area with the strip at 38% (see *Top placement on the reworked RTL, and the strip's
-height*).
+The top's die was 526.608 x 263.520 um in its third pass, set from its own cell area with the
+strip at 38% (see *Top placement on the reworked RTL, and the strip's height*). Around the fixed
+pipe it is 530.064 um wide, and the strip's height follows the horizontal tracks that the buses
+along the row need: 50.76 um at 30% from the fourth pass on, and 66.96 um at 22.5% (die 292.140 um
+tall, 154,853 um\ :sup:`2`) from the seventh, whose global route asks for 60% of the M4 and 49% of the
+M6 tracks in the strip's middle third, against 76% and 76% at 30%, where the fifth pass's route
+left its markers (run ``top_seventh_pass_trials``).
 
 Measured results
 ----------------
