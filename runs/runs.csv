@@ -108,3 +108,4 @@ top_seventh_pass_trials_T44,ibc_top,grt,16.3,0.0,10.0,0,,10175.3,"strip utilizat
 top_seventh_pass_trials_T45,ibc_top,grt,7.5,0.0,10.0,0,,9782.2,"strip utilization 0.22 (68.58 um strip), six threads; middle third of the strip at 60% of M4 and 45% of M6 (T41 76% and 76%); die 155,712 um2 over the 155,000 um2 outline goal; not taken"
 top_seventh_pass_trials_T46,ibc_top,grt,17.9,0.0,10.0,0,,9586.7,"strip utilization 0.23 (65.34 um strip, die 153,994 um2), eight threads beside the committed flow; 55 and 39 bins of the strip at 95% or more of their M4 and M6 tracks (T41 62 and 33); not taken"
 top_seventh_pass_grt,ibc_top,grt,11.6,0.0,10.1,0,,9695.0,"committed flow with the strip at 0.225 (66.96 um strip, die 530.064 x 292.14 um, 154,853 um2) by make at eight threads in the build folder; middle third of the strip at 60% of M4 and 49% of M6; 25 and 13 full bins; 36 slew misses"
+top_seventh_pass_route,ibc_top,route,-24.9,-80.0,-18.3,0,1005,9695.0,"committed flow (strip 66.96 um) by make ibc_top-route, detailed route of twelve iterations at 14 threads from 19:06, 1 h 32 min, peak 27.0 GB; slack on the route's own extraction; 1,142 slew misses; 917 markers below the middle pipes where the north buses turn down"

@@ -30,7 +30,13 @@ twelve iterations left 1,159 markers and read -115.2 ps at SS on its extraction 
 not converge, was stopped with no database written. The sixth pass's global route weighs layer
 resistance, so that the residual lanes cross over their pipe on M7 rather than down the channels
 on M3, and repairs to a 50 ps margin: +39.2 ps at SS at global route (run
-`top_sixth_pass_trials`, T41). Its detailed route, repair, GDS and sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
+`top_sixth_pass_trials`, T41). The fifth pass's markers sat where global route asked for 90% to
+110% of the strip's horizontal tracks, so the seventh pass raises the strip from 50.76 to 66.96 um
+(die 530.064 x 292.14 um, 154,853 um2 against the goal of at most 155,000 um2; run
+`top_seventh_pass_trials`). Its route of twelve iterations took 92 minutes and left 1,005 markers,
+917 of them where the north buses turn down below the middle pipes, and reads -24.9 ps of setup at
+SS and -18.3 ps of hold at FF on its own extraction (run `top_seventh_pass_route`); Vt swaps take
+setup to -1.0 ps. Its routed repair, GDS and sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
 `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
 `signoff/pending`.
 
@@ -176,8 +182,15 @@ checks.
   weighs layer resistance (T40: setup -33.9 to +0.1 ps at SS, slew misses 176 to 95) and the
   repair there aims 50 ps above zero (T41: +39.2 ps, 5.7 um2 more cells). The router's region
   adjustment, tried first to push the lanes off the channels' lower layers (T38, T39), raised the
-  capacity it should have cut in this build, and is not used. The detailed route of the sixth
-  pass has not run.
+  capacity it should have cut in this build, and is not used. The sixth pass's route was stopped
+  in its first iteration to give the machine to the seventh pass's trials.
+- The seventh pass (runs `top_seventh_pass_trials` and `top_seventh_pass_route`) raises the strip
+  to 66.96 um. Global route's guides (counted by `scripts/track_demand.py`) asked for 76% of the
+  M4 and 76% of the M6 tracks in the strip's middle third at 50.76 um, and ask for 60% and 49%
+  now. Its route left 1,005 markers after twelve iterations, in half the fifth pass's time, and
+  917 of them lie in one window below the middle pipes where the prefetch and command buses come
+  down from M7. Spreading those pins over both middle pipes is the next idea, judged at global
+  route.
 - A trial of the routed repair on the fourth pass's route (run `top_repair_trial`), the stage's
   first run at the top's size: Vt swaps took setup TNS at SS from -20,200 ps to -4,239 ps, and 46
   clock-pin buffers and 118 delay cells went in; hold TNS at FF fell from -1,268.5 ps to
