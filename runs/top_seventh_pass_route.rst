@@ -39,6 +39,14 @@ Markers left, by layer and kind, from the router's log:
 Where they are
 --------------
 
+.. image:: ibc_top_seventh_pass.png
+
+The routed database's cells by unit (``flow/image.tcl``, keys in the order of the level's
+``image_units``: the intake's per-pipe buffers red, its shared registers green, the trackers
+yellow, line order blue): the strip is now 66.96 um tall below the four pipes, with the intake's
+buffers along its top and the trackers below them.
+
+
 Read from the route's marker report: 917 of the 1,005 markers lie between x 230 and 290 um and
 y 38 and 72 um, at the top of the strip below pipes 1 and 2 and the channel between them, where
 the prefetch bus (pins at x 231 to 314 um on the north edge) and the command bus come down from
