@@ -115,3 +115,27 @@ The layer usage of the router's own table (share of each layer's resources):
    run    M2      M3      M4      M5      M6      M7
    T41    33.10%  31.87%  36.82%  14.30%  24.04%  18.77%
    grt7   27.78%  31.22%  27.91%  11.97%  15.43%  16.51%
+
+The landing window (T47)
+------------------------
+
+The seventh pass's route left 917 of its 1,005 markers between x 230 and 290 um and y 38 and
+72 um (run top_seventh_pass_route), where the prefetch and command buses, whose north pins sat
+together between x 216 and 314 um, turn down from M7 into the strip. T47 spreads them: in
+``flow/ibc_top/floorplan.tcl`` the shared buses' pins are split in two halves, each merged in
+proportion with the residual lane of pipe 1 or pipe 2 over that pipe's width, each list keeping
+its own order. It ran from the floorplan to global route at one thread, on the committed flow
+otherwise, beside the routed repair.
+
+.. code-block:: text
+
+   run    overflow  SS setup  FF hold  slew  cells um2  window M4  window M6  window M7  full bins M4  M6
+   grt7   0         +11.6     +10.1    36    9,695.0    93.3%      86.1%      31.5%      25            13
+   T47    0         +7.8      +10.0    30    9,717.1    87.5%      82.7%      14.2%      10            24
+
+(window: mean demand between x 230 and 290 um and y 38 um and the pipes' bottom edge; full bins:
+10 x 5 um bins of the whole strip at 95% or more.) The window eases on M4 and M7, but the buses
+now run along the top of the strip from x 130 to 310 um on M6, whose rows at y 45 and 55 um read
+95% to 113% over that span, so M6 has more full bins than before. T47 moves the congestion
+rather than removing it, and is not taken. Its worst path is a sample ready into pipe 2
+(+7.8 ps).
