@@ -110,3 +110,4 @@ top_seventh_pass_trials_T46,ibc_top,grt,17.9,0.0,10.0,0,,9586.7,"strip utilizati
 top_seventh_pass_grt,ibc_top,grt,11.6,0.0,10.1,0,,9695.0,"committed flow with the strip at 0.225 (66.96 um strip, die 530.064 x 292.14 um, 154,853 um2) by make at eight threads in the build folder; middle third of the strip at 60% of M4 and 49% of M6; 25 and 13 full bins; 36 slew misses"
 top_seventh_pass_route,ibc_top,route,-24.9,-80.0,-18.3,0,1005,9695.0,"committed flow (strip 66.96 um) by make ibc_top-route, detailed route of twelve iterations at 14 threads from 19:06, 1 h 32 min, peak 27.0 GB; slack on the route's own extraction; 1,142 slew misses; 917 markers below the middle pipes where the north buses turn down"
 top_seventh_pass_trials_T47,ibc_top,grt,7.8,0.0,10.0,0,,9717.1,"committed flow with the shared north buses' pins split over pipes 1 and 2, merged with their residual lanes; one thread beside the routed repair; the landing window eases on M4 (93% to 88%) but M6 along the strip's top reads 95% to 113% from x 130 to 310 um (24 full bins against 13); not taken"
+top_seventh_pass_repair,ibc_top,repair,-1.0,-1.0,-18.3,,,,"routed repair on top_seventh_pass_route from 20:46: slack after 47 Vt swaps (hold as routed); 15 clock-pin buffers and 62 delay cells; 559 marker nets and 80 changed nets taken out; its route stopped three times in its third iteration on scan-enable pins without access (DRT-1231) after 14,064 to 4,147 markers in two iterations; stage failed at 22:09, no database written"

@@ -105,3 +105,32 @@ Routed repair
 15 clock-pin buffers (the worst pin at 155.0 ps at TT against the stage's 50 ps, on pipe 3's
 command buffer head) and 62 delay cells went in. The hold figures after the changes are read
 with the new nets unrouted (run top_repair_hold_trace), so they are not listed here.
+
+Its route ran in sessions of its own (``flow/incremental_route.tcl``), each from the saved
+database. All three stopped 21 s to 79 s into the router's third iteration on a scan-enable pin
+of a prefetch-buffer register without an access point (DRT-1231), each on another register:
+
+.. code-block:: text
+
+   attempt  markers after iteration 0, 1   minutes for 0, 1   stopped on (SDFHx1 at x, y um)
+   1        14,064  4,147                  12.3  11.6         u_intake.g_pipe[2].u_pf_buffer.g_slice[0].spare_part[89]/SE (243.3, 55.4)
+   2        14,080  4,091                  12.2  12.0         u_intake.g_pipe[3].u_pf_buffer.g_slice[1].head_part[68]/SE (454.8, 46.7)
+   3        14,092  4,076                  12.3  13.6         u_intake.g_pipe[3].u_pf_buffer.g_slice[4].head_part[20]/SE (482.7, 45.4)
+
+After each stop the stage took out the wires of that one pin's net and started the route again
+from its first iteration; after the third it failed, as it is written to (``make`` error at
+22:09), and no repair database was written. The registers lie far apart, two of them far from
+the markers' window, so the stops do not come from the congestion. The first two iterations of
+each attempt reached about 4,100 markers, against 5,810 in the fifth pass's repair.
+
+What follows, for the repair
+----------------------------
+
+- Three restarts of 25 minutes each, one net at a time, do not reach the iterations that clear
+  markers. Before the repair's route, the wires of every net on the scan-enable pins of the
+  registers next to changed cells and in the markers' nets could be taken out at once, so that the
+  router lays them in its first iteration; or the repair's sessions could take out the wires of
+  every net of a stopped pin's cell and of its neighbours, as the stage already does around
+  changed cells. Neither has run.
+- The route with its markers and its extraction are kept in the build folder (``5_5_route.odb``,
+  ``5_5_route_violations.odb``) and in a cache folder.

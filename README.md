@@ -36,7 +36,9 @@ on M3, and repairs to a 50 ps margin: +39.2 ps at SS at global route (run
 `top_seventh_pass_trials`). Its route of twelve iterations took 92 minutes and left 1,005 markers,
 917 of them where the north buses turn down below the middle pipes, and reads -24.9 ps of setup at
 SS and -18.3 ps of hold at FF on its own extraction (run `top_seventh_pass_route`); Vt swaps take
-setup to -1.0 ps. Its routed repair, GDS and sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
+setup to -1.0 ps. Its routed repair's route stopped three times in its third iteration on
+scan-enable pins without access points (DRT-1231), so no repair database exists yet; GDS and
+sign-off are still to run. The pipe's late kit update ECO passes sign-off on the updated kit (run
 `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
 `signoff/pending`.
 
