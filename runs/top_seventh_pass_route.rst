@@ -120,7 +120,7 @@ of a prefetch-buffer register without an access point (DRT-1231), each on anothe
 After each stop the stage took out the wires of that one pin's net and started the route again
 from its first iteration; after the third it failed, as it is written to (``make`` error at
 22:09), and no repair database was written. The registers lie far apart, two of them far from
-the markers' window, so the stops do not come from the congestion. The first two iterations of
+the markers' window, so the stops are not confined to the congested window; their cause was not traced. The first two iterations of
 each attempt reached about 4,100 markers, against 5,810 in the fifth pass's repair.
 
 What follows, for the repair
