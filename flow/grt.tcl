@@ -23,6 +23,30 @@ if {[info exists clear_clock_rules] && $clear_clock_rules} {
   puts "clock nets without their non-default rule: $cleared"
 }
 
+# A level may keep every other track of one layer free over its hardened blocks, by
+# routing obstructions one wire wide on those tracks. Nets that run the length of a block
+# then lie at least two tracks apart there.
+if {[info exists lane_stripes]} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $lane_stripes]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set half [expr {[$layer getWidth] / 2}]
+  set stripes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+    set box [$inst getBBox]
+    set index 0
+    foreach x $tracks {
+      if {$x - $half < [$box xMin] || $x + $half > [$box xMax]} continue
+      if {[incr index] % 2} {
+        odb::dbObstruction_create $block $layer [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]
+        incr stripes
+      }
+    }
+  }
+  puts "$lane_stripes obstructions over the blocks: $stripes"
+}
+
 # A level may have the router weigh each layer's resistance when it assigns a net's layers,
 # so that long nets go up to the thick top layers.
 set route_options {}

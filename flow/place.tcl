@@ -25,6 +25,14 @@ if {[info exists row_repeater_blocks]} {
   take_out_row_repeaters $row_repeater_blocks
 }
 
+# Tie cells, one beside each tied input
+if {[info exists tie_separation]} {
+  foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$cell/$pin
+  }
+}
+
 # The wires are estimated once every cell has its place, so that the repair below sees the
 # moved registers' nets as they now run.
 estimate_parasitics -placement

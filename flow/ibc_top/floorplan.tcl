@@ -146,11 +146,11 @@ soft_blockage [pipe_right [expr {$pipe_count - 1}]] $pipe_y $core_right $core_to
 
 soft_blockage [pipe_left 0] $row_top [pipe_right [expr {$pipe_count - 1}]] $core_top
 
-# Pins. North: residual lane k above pipe k, the command and prefetch buses over the
-# middle two pipes. South: sample lane k below pipe k, the flag stream, clk and rst_n in
-# the middle channel. West: AHB, its clock and reset, and scan, level with the strip.
-# Within a lane the luma bits lie west and the chroma bits east, in the order of the
-# pipe's own pins.
+# Pins. North: residual lane k above pipe k with a quarter of the command and prefetch
+# buses' data, and the buses' control bits at the east end of pipe 1. South: sample lane k
+# below pipe k, the flag stream, clk and rst_n in the middle channel. West: AHB, its clock
+# and reset, and scan, level with the strip. Within a lane the luma bits lie west and the
+# chroma bits east, in the order of the pipe's own pins.
 proc bits {bus high low} {
   set names {}
   for {set i $low} {$i <= $high} {incr i} {
@@ -174,11 +174,25 @@ proc sample_lane {k} {
 proc bus_control {bus select} {
   concat [bits ${bus}_data [expr {$select + 1}] $select] ${bus}_valid [bits ${bus}_ready 3 0]
 }
-set north [list \
-  [list [pipe_left 0] [pipe_right 0] [residual_lane 0]] \
-  [list [pipe_left 1] [pipe_right 2] [concat [residual_lane 1] [bits cmd_data 95 11] [bus_control cmd 9] [bits cmd_data 8 0] \
-    [bits pf_data 534 530] [bus_control pf 528] [bits pf_data 527 0] [residual_lane 2]]] \
-  [list [pipe_left 3] [pipe_right 3] [residual_lane 3]]]
+# The shared buses' data bits are dealt out over the four pipes, so that each pipe carries
+# a like share of the lanes on M7. With all of them over the middle two pipes and every
+# other M7 track there kept free (flow/grt.tcl), global route sent them down the channels,
+# and the middle channel's M7 demand rose from 84% to 91% (run
+# top_seventh_pass_repair_second, T49).
+proc share {names k} {
+  set count [llength $names]
+  lrange $names [expr {$k * $count / $::pipe_count}] [expr {($k + 1) * $count / $::pipe_count - 1}]
+}
+set command_bits [concat [bits cmd_data 95 11] [bits cmd_data 8 0]]
+set reference_bits [concat [bits pf_data 534 530] [bits pf_data 527 0]]
+set north {}
+for {set k 0} {$k < $pipe_count} {incr k} {
+  set names [concat [residual_lane $k] [share $command_bits $k] [share $reference_bits $k]]
+  if {$k == 1} {
+    lappend names {*}[bus_control cmd 9] {*}[bus_control pf 528]
+  }
+  lappend north [list [pipe_left $k] [pipe_right $k] $names]
+}
 set south [list \
   [list [pipe_left 0] [pipe_right 0] [sample_lane 0]] \
   [list [pipe_left 1] [pipe_right 1] [sample_lane 1]] \

@@ -132,6 +132,10 @@ set port_register_split_buffer BUFx4_ASAP7_75t_R
 set async_inputs {rst_n hresetn}
 # The placed top's congestion is read after a few of the router's extra iterations.
 set congestion_iterations 5
+# Each tied input gets a tie cell of its own. Synthesis leaves one for the whole level, and
+# on the seventh pass its net ran 660 um to 28 pins, among them both line memories' unused
+# write-data bits, with 1.97 ns of slew at SS on the route's extraction.
+set tie_separation 1.0
 
 # Clock tree. The line memories' clock pins leave the tree builder's macro tree and get a
 # buffer of their own from the register tree, as in the pipe. The pipes stay on the macro
@@ -203,6 +207,12 @@ set layer_adjustments {M1 0.0 M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # and 260 ps of wire into pipe 2), and global route read -33.9 ps at SS; with it, +0.1 ps with
 # 95 slew misses against 176 (run top_sixth_pass_trials, T37 and T40).
 set grt_resistance_aware 1
+# Every other M7 track over the pipes stays free. Laid on adjacent tracks for 220 um there,
+# each lane read about 72 fF, 60 fF of it to its neighbours, and up to 567 ps of slew at SS
+# behind a BUFx12f (run signoff_top_seventh_route). The extraction rules give M7 at one free
+# track's spacing about a quarter of the coupling per um, so the lane's load falls to about
+# 32 fF.
+set lane_stripes M7
 # Repair again on the global route's wires. The placement estimates read the nets that cross
 # the pipe row better than the route does (about 800 slew misses at global route, 26 after
 # the tree), and setup went from -139.3 to -7.6 ps there (run top_fourth_pass_trials, T28).
@@ -210,9 +220,10 @@ set grt_resistance_aware 1
 # global route's estimate to the route's extraction (run top_fifth_pass_route); at global route
 # that cost 5.7 um2 of cells and left setup +39.2 ps at SS (T41).
 set grt_setup_margin 50
-# The first pass takes five of the router's extra iterations: twenty had not ended after 45
-# minutes, each later one slower than the last.
-set route_congestion_iterations 5
+# Up to twenty of the router's extra iterations. The first pass, far more congested, took
+# five, since twenty had not ended after 45 minutes. On the eighth pass's floorplan five left
+# one overflow, a lane's jog on M6 into the edge of pipe 1, and seven cleared it (trial T51).
+set route_congestion_iterations 20
 set clear_clock_rules 1
 # The top's route runs alone, after the pipe's: at eight threads it took five hours (run
 # top_fourth_pass), so it takes all but one of the machine's fifteen cores.
