@@ -118,3 +118,5 @@ signoff_top_seventh_route,ibc_top,signoff,-24.9,-80.1,-18.3,,233,,"probe: sign-o
 top_flat_timing_seventh,ibc_top,flat timing,-62.3,-3453.3,-18.3,,,,"make own-flat-timing on the probe's final database (seventh pass's route without repair) and the signed-off pipe, two threads: func SS setup -62.3 ps (residual lanes into pipe 2) and hold -14.0 ps; func FF hold -18.3 ps (and -8.5 ps from pipe 0's prefetch buffer into the pipe's prefetch queue); shift hold -23.3 ps at SS and -18.3 ps at FF"
 top_sim_checks_seventh,ibc_top,simulation,,,,,,,"make scan-shift-ibc_top and four-state-ibc_top on the probe's final netlist (seventh pass's route without repair): both PASS; 12,514 scan flops on 65 chains; 276 s and 55 s"
 top_seventh_pass_repair_T50,ibc_top,repair,-1.0,-1.0,-18.3,,797,,"routed repair of the committed flow on top_seventh_pass_route with every net joined on a pin's M2 shape away from its access points laid again (15,513 nets; flow/release_off_access.py), scratch folder, route at 14 threads from 02:46: 55,723 markers after the first iteration, 797 after twelve, no DRT-1231 stop; ended by hand at 04:22 in its thirteenth of nineteen iterations, no database written; slack as before its route (Vt swaps)"
+top_seventh_pass_repair_third,ibc_top,repair,-1.0,-1.0,-18.3,,673,,"make ibc_top-repair (flow of commit a2d321c) on top_seventh_pass_route, route at 14 threads from 04:51: the same changes and the same markers as T50 through twelve iterations, 55,723 after the first and 673 after the fourteenth; iterations of 14.2 and 17.4 minutes on under two busy cores at the end; ended at 06:46 as not converging, no database written; slack as before its route (Vt swaps)"
+top_eighth_pass_T51,ibc_top,grt,5.8,0.0,10.0,0,,9725.3,"scratch folder, one thread, floorplan to global route: command and prefetch data pins over all four pipes, every other M7 track over the pipes closed (3,444 obstructions), a tie cell for each tied input (35); placed setup +89.4 ps and 9 slew misses, after the tree -0.5 ps and 2; global route with five extra iterations left one overflow (a lane's M6 jog into pipe 1's edge), with twenty the seventh cleared it; then setup +5.8 ps at SS, hold +10.0 ps at FF, no slew misses; M7 in the channels 4% to 13% of tracks against 19% to 44%"
