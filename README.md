@@ -39,13 +39,20 @@ SS and -18.3 ps of hold at FF on its own extraction (run `top_seventh_pass_route
 setup to -1.0 ps. Its routed repair's route stops with DRT-1231 (a pin without an access point) at scan flops' pins
 that the route joined on their M2 bars away from the pins' access points (30,493 such pins on the
 top), so no repair database exists yet (run `top_seventh_pass_repair_second`). The repair now
-lays those nets again first, and in a trial its route ran on without a stop. A sign-off run of
+lays those nets again first. Its committed run passed that stop and went from 55,723 markers to
+673 in fourteen iterations, which grew to 17 minutes each on under two busy cores, and was ended
+as not converging, with no database written (run `top_seventh_pass_repair_third`). A sign-off run of
 the route as routed, without the repair (run `signoff_top_seventh_route`, a probe in a scratch
 folder, ended before its last checks), passes the static drop on the second power grid (VDD
 1.55%, VSS 1.56%), and fails on the route's markers (125 shorts, 233 DRC markers), 205 slew
 misses over 320 ps at SS, setup -24.9 ps at SS, hold -18.3 ps at FF and the clock-pin slew. Most
 of the slew misses are on lanes that lie on adjacent M7 tracks for 220 um, whose load is mostly
-coupling to their neighbours. The pipe's late kit update ECO passes sign-off on the updated kit (run
+coupling to their neighbours. The eighth pass (run `top_eighth_pass_trials`, trial T51) keeps
+every other M7 track free over the pipes, deals the command and prefetch buses' data pins out
+over all four pipes and gives each tied input its own tie cell: at global route it has no
+overflow, setup +5.8 ps at SS, hold +10.0 ps at FF and no slew misses (36 in the seventh pass),
+and M7 in the channels carries 4% to 13% of its tracks against 19% to 44%. It has not been
+routed in detail. The pipe's late kit update ECO passes sign-off on the updated kit (run
 `signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
 `signoff/pending`.
 
@@ -209,12 +216,29 @@ checks.
   are joined the same way (30,493 pins on 15,757 nets in all). The repair now lays every such
   net again (`flow/release_off_access.py`, set for the top): in trial T50 its route passed the
   iteration where every earlier run stopped and went from 55,723 markers to 797 in
-  twelve iterations before it was ended at the session's end, with no stop. The route's slew misses
+  twelve iterations before it was ended at the session's end, with no stop. The committed stage
+  (run `top_seventh_pass_repair_third`) repeated T50 marker for marker and went on to 673 after
+  fourteen iterations, each of the last four longer than the one before (5.6 to 17.4 minutes)
+  as fewer and fewer workers had markers, and was ended as not converging. The route's slew misses
   are mostly lanes that lie on adjacent M7 tracks for 220 um (about 60 of their 72 fF is
   coupling to their neighbours). A non-default rule of twice the width and spacing stopped the
   global router (GRT-0228) and made the detailed router about seven times slower (T48); keeping
   every other M7 track free over the pipes (T49) spreads the lanes there without overflow but
-  moves about a tenth of M7's demand down the channels. Neither is committed.
+  moves about a tenth of M7's demand down the channels. The eighth pass takes up the second.
+- The eighth pass (run `top_eighth_pass_trials`). Of the seventh route's 974 worst nets on its
+  extraction, 794 are input port buffers driving a lane: about 230 um of M7 over a pipe at the
+  minimum spacing, where each neighbour couples about 0.105 fF/um against 0.024 fF/um with one
+  free track between (the extraction rules), so the slew is the wire's and a stronger driver
+  cannot mend it. Every other M7 track over each pipe is now closed by a routing obstruction one
+  wire wide (3,444), kept for the detailed router. With all the shared buses' pins over the two
+  middle pipes that sent a tenth of M7's demand down the channels (T49), so each pipe now carries
+  its own residual lane and a quarter of the command and prefetch data bits, with the buses'
+  control bits at the east end of pipe 1. Synthesis leaves one tie cell per level, and the
+  top's drove 28 inputs over 660 um (1,968 ps); placement now gives each tied input its own.
+  Global route may take twenty extra iterations, since five left one overflow on this floorplan.
+  At global route (T51) setup is +5.8 ps at SS, hold +10.0 ps at FF, no slew misses, no
+  overflow. Whether the lanes meet the slew limit, and whether the strip's middle routes with
+  fewer markers, shows only after the detailed route, which has not run.
 - A trial of the routed repair on the fourth pass's route (run `top_repair_trial`), the stage's
   first run at the top's size: Vt swaps took setup TNS at SS from -20,200 ps to -4,239 ps, and 46
   clock-pin buffers and 118 delay cells went in; hold TNS at FF fell from -1,268.5 ps to
