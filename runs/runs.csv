@@ -120,3 +120,6 @@ top_sim_checks_seventh,ibc_top,simulation,,,,,,,"make scan-shift-ibc_top and fou
 top_seventh_pass_repair_T50,ibc_top,repair,-1.0,-1.0,-18.3,,797,,"routed repair of the committed flow on top_seventh_pass_route with every net joined on a pin's M2 shape away from its access points laid again (15,513 nets; flow/release_off_access.py), scratch folder, route at 14 threads from 02:46: 55,723 markers after the first iteration, 797 after twelve, no DRT-1231 stop; ended by hand at 04:22 in its thirteenth of nineteen iterations, no database written; slack as before its route (Vt swaps)"
 top_seventh_pass_repair_third,ibc_top,repair,-1.0,-1.0,-18.3,,673,,"make ibc_top-repair (flow of commit a2d321c) on top_seventh_pass_route, route at 14 threads from 04:51: the same changes and the same markers as T50 through twelve iterations, 55,723 after the first and 673 after the fourteenth; iterations of 14.2 and 17.4 minutes on under two busy cores at the end; ended at 06:46 as not converging, no database written; slack as before its route (Vt swaps)"
 top_eighth_pass_T51,ibc_top,grt,5.8,0.0,10.0,0,,9725.3,"scratch folder, one thread, floorplan to global route: command and prefetch data pins over all four pipes, every other M7 track over the pipes closed (3,444 obstructions), a tie cell for each tied input (35); placed setup +89.4 ps and 9 slew misses, after the tree -0.5 ps and 2; global route with five extra iterations left one overflow (a lane's M6 jog into pipe 1's edge), with twenty the seventh cleared it; then setup +5.8 ps at SS, hold +10.0 ps at FF, no slew misses; M7 in the channels 4% to 13% of tracks against 19% to 44%"
+top_eighth_pass_T52,ibc_top,grt,-303.4,-47638.8,-23.6,63,,10991.5,"eighth pass (flow of commit b8ec5dc) in a scratch folder at six threads on the abstract of the placed pipe (make BLOCK_VIEWS=abstract), whose Liberty has ideal clocks and so none of the pipe's internal latency: the tree balanced the pipes' clock pins against the wrong insertion, 83,437 instances against 67,239, global route left 63 regions with overflow; rejected as a basis and stopped at the start of detailed route"
+top_eighth_pass_T52b,ibc_top,grt,8.9,0.0,10.0,0,,9772.8,"as T52 on an abstract written from the rebuilt pipe's global-route database with its clock tree (DATABASE, propagated clocks, placement estimate): placed setup +85.3 ps and 8 slew misses (T51 +89.4 ps and 9), no overflow, setup +8.9 ps at SS, hold +10.0 ps at FF, no slew misses, 67,101 instances; then detailed route at six threads from 10:10: 54,925 markers after the first iteration (seventh pass 43,803), ended for memory by the kernel at 23.2 GB in the second, beside the pipe's repair; no route figures"
+pipe_rebuild,ibc_pipe,final,6.4,0.0,1.8,,0,7625.0,"make ibc_pipe-views from an empty build folder on a new machine (flow of commit 4764f1f): placement to route repeat pipe_fourth_pass exactly (19 markers after ten iterations); the routed repair's route differs slightly (2,453 markers after its first iteration against 2,458) and ends with 0 markers, setup +6.4 ps at SS and hold +1.8 ps at FF on the flow's extraction; not yet signed off"

@@ -12,49 +12,42 @@ The top level's third pass (run `top_third_pass`, layout of commit e1d9da5) as r
 M8 and M9 mesh: four pipes in a row, the line memories upright at the two ends, the strip along the
 south edge, and the command and prefetch buses on M7 from the north pins down over the middle pipes.
 
-**Status: not signed off.** The RTL is complete at full size and frozen, with a reference model, a
-self-checking testbench and two Murphi models, and the bench passes at both levels. The second RTL
-change since the freeze, which the top's placed timing called for, makes the intake's readies read a
-copy of the buffers' occupancy (commit c9a8f84). The pipe is signed off on the stock kit: its fourth
-pass (run `pipe_fourth_pass`) with the routed repair (run `pipe_fourth_pass_repair`, flow of commit
-14d55c7) gives `SIGNOFF PASS` with 29 checks (run `signoff_pipe_repair`), and its own targets, scan
-shift and four-state checks pass. The top's GDS is still its third pass on the first-pass pipe
-(`SIGNOFF OPEN`, 21 checks passed). Its fourth pass, on the signed-off pipe's views, was routed in
-detail (run `top_fourth_pass`) and read setup -229.2 ps at SS on its extraction, from a line
-memory clocked 270 ps late and wires heavier than global route's estimate. The fifth pass feeds
-the line memories' clocks by repeaters, scales the wire estimate to the extraction and keeps the
-ready ports' inverters on their registers (run `top_fifth_pass_trials`). Its global route has no
-overflow and -33.9 ps of setup at SS on the scaled estimate (trial T37). Its detailed route of
-twelve iterations left 1,159 markers and read -115.2 ps at SS on its extraction (run
-`top_fifth_pass_route`); Vt swaps took that to -96.4 ps, and the routed repair's route, which did
-not converge, was stopped with no database written. The sixth pass's global route weighs layer
-resistance, so that the residual lanes cross over their pipe on M7 rather than down the channels
-on M3, and repairs to a 50 ps margin: +39.2 ps at SS at global route (run
-`top_sixth_pass_trials`, T41). The fifth pass's markers sat where global route asked for 90% to
-110% of the strip's horizontal tracks, so the seventh pass raises the strip from 50.76 to 66.96 um
-(die 530.064 x 292.14 um, 154,853 um2 against the goal of at most 155,000 um2; run
-`top_seventh_pass_trials`). Its route of twelve iterations took 92 minutes and left 1,005 markers,
-917 of them where the north buses turn down below the middle pipes, and reads -24.9 ps of setup at
-SS and -18.3 ps of hold at FF on its own extraction (run `top_seventh_pass_route`); Vt swaps take
-setup to -1.0 ps. Its routed repair's route stops with DRT-1231 (a pin without an access point) at scan flops' pins
-that the route joined on their M2 bars away from the pins' access points (30,493 such pins on the
-top), so no repair database exists yet (run `top_seventh_pass_repair_second`). The repair now
-lays those nets again first. Its committed run passed that stop and went from 55,723 markers to
-673 in fourteen iterations, which grew to 17 minutes each on under two busy cores, and was ended
-as not converging, with no database written (run `top_seventh_pass_repair_third`). A sign-off run of
-the route as routed, without the repair (run `signoff_top_seventh_route`, a probe in a scratch
-folder, ended before its last checks), passes the static drop on the second power grid (VDD
-1.55%, VSS 1.56%), and fails on the route's markers (125 shorts, 233 DRC markers), 205 slew
-misses over 320 ps at SS, setup -24.9 ps at SS, hold -18.3 ps at FF and the clock-pin slew. Most
-of the slew misses are on lanes that lie on adjacent M7 tracks for 220 um, whose load is mostly
-coupling to their neighbours. The eighth pass (run `top_eighth_pass_trials`, trial T51) keeps
-every other M7 track free over the pipes, deals the command and prefetch buses' data pins out
-over all four pipes and gives each tied input its own tie cell: at global route it has no
-overflow, setup +5.8 ps at SS, hold +10.0 ps at FF and no slew misses (36 in the seventh pass),
-and M7 in the channels carries 4% to 13% of its tracks against 19% to 44%. It has not been
-routed in detail. The pipe's late kit update ECO passes sign-off on the updated kit (run
-`signoff_pipe_eco_second`); the top's waits on the top. What is open is listed below and in
-`signoff/pending`.
+**Status: not signed off.**
+
+Closed:
+- The RTL is complete at full size and frozen, with a reference model, a self-checking testbench
+  and two Murphi models; the bench, its coverage and its mutants pass at both levels (CI). The
+  second RTL change since the freeze, which the top's placed timing called for, makes the intake's
+  readies read a copy of the buffers' occupancy (commit c9a8f84).
+- `ibc_pipe` is signed off on the stock kit: `SIGNOFF PASS` with 29 checks (run
+  `signoff_pipe_repair`, flow of commit 14d55c7), and its own targets, scan shift and four-state
+  checks pass. Its late kit update ECO passes sign-off on the updated kit (run
+  `signoff_pipe_eco_second`).
+
+Open:
+- `ibc_top` has no clean route. Its latest detailed route, the seventh pass's (run
+  `top_seventh_pass_route`), left 1,005 markers and reads setup -24.9 ps at SS and hold -18.3 ps
+  at FF, with slew misses on lanes that lie on adjacent M7 tracks; its routed repair did not
+  converge (run `top_seventh_pass_repair_third`). The eighth pass spaces the lanes on M7 and
+  spreads the shared buses over all four pipes; at global route it has no overflow, +5.8 ps of
+  setup at SS and no slew misses (run `top_eighth_pass_trials`), and it has not been routed in
+  detail.
+- The build results of every earlier run were lost with their machine. The pipe was rebuilt from
+  the committed files (run `pipe_rebuild`): placement to route repeat the recorded run exactly,
+  and the routed repair ends with 0 markers, setup +6.4 ps at SS and hold +1.8 ps at FF on the
+  flow's extraction, slightly apart from the recorded +6.1 ps and +1.1 ps. The rebuilt pipe has
+  not been signed off again, and the top has not been rebuilt on it.
+- An early top run on `make BLOCK_VIEWS=abstract` takes the placed pipe's Liberty, which has
+  ideal clocks and none of the pipe's internal latency: the eighth pass on it balanced the tree
+  against the wrong insertion and overflowed at global route (run `top_eighth_pass_trials`, see
+  `runs.csv`, T52). An abstract written from the pipe's clock-tree database (T52b) matched T51.
+- Everything that reads the top's final database waits on it: the top's sign-off, flat timing
+  across both levels, the top's late kit update ECO, the hand-off views of the top and release
+  1.0.
+
+Each figure names the run that made it; the runs and their records are in `runs/`, and every miss
+stands in `signoff/pending`. The sections below give the targets, how to build, and the open
+items with their history.
 
 ## Targets and measured results
 
