@@ -859,6 +859,13 @@ Murphi (``make model``) before their RTL is written. The window model runs P5 to
 so it does not cover the 4:4:4 direct path. That path is covered by the bench's latency run with its
 forwarding sweep and by the workload.
 
+The built top holds pipes of 8 lanes, where the scaling halves the cycle figures. So that the latency
+limit is also held at 16 lanes, ``make bench-lanes16`` builds the bench with a standalone 16-lane pipe
+(define ``IBC_TB_PIPE16``) and runs ``+test=lanes16_latency``, which fails when a command takes more
+than 12 cycles to its first sample, and ``+test=lanes16_format``. The sign-off builds leave that pipe
+out, because they replace ``ibc_pipe`` by netlists and mutants that take no parameter, so these two runs
+are a CI step of their own.
+
 On commit 3a00eb3 the bench passes at both levels in signoff's bench check, line coverage at the top
 is 99.73% and branch coverage 99.21%, and the top's mutant run catches 28 of 30 mutants and 16 of 20
 on control logic. The surviving mutants are open:

@@ -10,9 +10,9 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ibc_model import (CTU_SIZE, FILE_ORDER, RESIDUAL_ENTRIES, Command, Item, PipeModel, UnwrittenRead, check_case,  # noqa: E402
-                       chroma_in_window, command_units, flag_records, luma_in_window, morton, pack_residual,
-                       unit_legal, write_case)
+from ibc_model import (CTU_SIZE, FILE_ORDER, LANES, RESIDUAL_ENTRIES, Command, Item, PipeModel, UnwrittenRead,  # noqa: E402
+                       check_case, chroma_in_window, command_units, flag_records, luma_in_window, morton,
+                       pack_residual, unit_legal, write_case)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -149,12 +149,18 @@ def set_vector(cmd, pb, mv, marked):
 
 
 class CaseBuilder:
-    def __init__(self, name, width, height, seed):
+    def __init__(self, name, width, height, seed, lanes=LANES, follows=None):
         self.name = name
         self.width = width
         self.height = height
+        self.lanes = lanes
         self.rng = random.Random(seed)
         self.pipes = [PipeModel(width, height) for _ in range(4)]
+        # A case that follows another starts from that case's final window contents.
+        self.follows = follows.name if follows else None
+        if follows:
+            for pipe, before in zip(self.pipes, follows.pipes):
+                pipe.window.restore(before.window.snapshot())
         self.streams = {kind: [[] for _ in range(4)] for kind in FILE_ORDER + ("offer",)}
         self.records = [[] for _ in range(4)]
         self.last_cmd = [None] * 4
@@ -339,10 +345,11 @@ class CaseBuilder:
                                cu_size=size.bit_length() - 4, chroma_420=chroma_420)
                 self.code_cu(policy, base)
 
-    def code(self, cmd, residual_mode="nonzero", offer=0):
+    def code(self, cmd, residual_mode="nonzero", offer=0, items=None):
         """Codes one given command, which must not read a window byte that the case has not written."""
         residuals = self.residuals(cmd, residual_mode)
-        items = self.make_items(cmd)
+        if items is None:
+            items = self.make_items(cmd)
         results = self.pipes[cmd.ctu_y % 4].run_command(cmd, residuals, items)
         self.next_offer = offer
         self.commit(cmd, residuals, items, results)
@@ -354,9 +361,9 @@ class CaseBuilder:
         self.streams["flg"] = [[f.pack() for f in fs] for fs in flags]
         pic_size = (self.width // 8) | ((self.height // 8) << 16)
         if folder.exists():
-            for old in folder.glob("*.hex"):
+            for old in [*folder.glob("*.hex"), *folder.glob("follows.txt")]:
                 old.unlink()
-        write_case(folder, pic_size, self.streams)
+        write_case(folder, pic_size, self.streams, self.lanes, self.follows)
         checked = check_case(folder)
         size = sum(p.stat().st_size for p in folder.iterdir())
         s = self.stats
@@ -963,11 +970,131 @@ def forward_sweep():
     return builder
 
 
+# Chroma format changes. Chroma that names its position shows, through the other format's bank mapping,
+# which picture wrote a word that a flagged reference reads. The offset tells pictures apart, so that a
+# word still holding an earlier picture's name cannot pass for the expected one.
+
+def named_chroma(x, y, offset=0):
+    cb = (x % 64 + 64 * (y % 4) + offset) % 256
+    return cb, 255 - cb
+
+
+def named_items(builder, cmd, offset=0):
+    items = []
+    for unit in command_units(cmd):
+        luma = [builder.rng.randrange(256) for _ in range(16)]
+        filler = 0
+        if cmd.chroma_420:
+            positions = [(unit.x0 // 2 - 1 + b, unit.y0 // 2 - 1 + a) for a in range(5) for b in range(5)]
+        else:
+            positions = [(unit.x0 + j, unit.y0 + i) for i in range(4) for j in range(4)]
+            filler = (builder.rng.getrandbits(72) << 256) | (builder.rng.getrandbits(72) << 456)
+        names = [named_chroma(x, y, offset) for x, y in positions]
+        items.append(Item(luma, [cb for cb, _ in names], [cr for _, cr in names], cmd.ctu_y, filler))
+    return items
+
+
+def corner_layout(builder, cx, corner, largest=64):
+    """CUs of CTU (cx, 0) in z-order, where only the CUs holding the CTU's first unit (corner "first") or
+    its last unit inside the picture ("last") are split, down to 8x8."""
+    right = min(builder.width - CTU_SIZE * cx, CTU_SIZE)
+    bottom = min(builder.height, CTU_SIZE)
+    corner_x, corner_y = (0, 0) if corner == "first" else (right - 4, bottom - 4)
+    out = []
+
+    def visit(x, y, size):
+        if x >= right or y >= bottom:
+            return
+        inside = x + size <= right and y + size <= bottom
+        holds = x <= corner_x < x + size and y <= corner_y < y + size
+        if size > 8 and (size > largest or not inside or holds):
+            half = size // 2
+            for dx, dy in ((0, 0), (half, 0), (0, half), (half, half)):
+                visit(x + dx, y + dy, half)
+        else:
+            out.append((x // 8, y // 8, size))
+
+    visit(0, 0, CTU_SIZE)
+    return out
+
+
+def code_picture(builder, pic, chroma_420, corner, first=None, named=None, largest=64):
+    """Codes a picture of one CTU row on pipe 0 as intra CUs with zero residuals, except its first CU,
+    which takes the vector first when one is given. The intra chroma names its position with the offset
+    named, or is random. Returns the first CU's results."""
+    assert builder.height <= CTU_SIZE
+    builder.picture = Picture(pic, builder.width, builder.height, chroma_420)
+    results = None
+    for cx in range(builder.ctu_cols):
+        for cu_x, cu_y, size in corner_layout(builder, cx, corner, largest):
+            cmd = Command(pic=pic, ctu_x=cx, cu_x=cu_x, cu_y=cu_y, cu_size=size.bit_length() - 4,
+                          chroma_420=chroma_420, intra=1)
+            if first is not None and (cx, cu_x, cu_y) == (0, 0, 0):
+                results = builder.code(replace(cmd, intra=0, mv0_x=first[0], mv0_y=first[1]), "zero")
+            else:
+                builder.code(cmd, "zero", items=None if named is None else named_items(builder, cmd, named))
+    return results
+
+
+def format_read_444():
+    # Picture 1 is 4:2:0 and ends with 8x8 CUs. The first CU of picture 2, 4:4:4 with vector (120,12), is
+    # flagged and reads Cr banks 0 to 3 at address 63, which the last two pairs of picture 1 write with
+    # chroma rows 28 to 31. Picture 0 fills the 4:4:4 words beyond the ones that 4:2:0 uses.
+    builder = CaseBuilder("format_read_444", 128, 64, 124)
+    code_picture(builder, 0, 0, "last", largest=32)
+    code_picture(builder, 1, 1, "last", named=0)
+    results = code_picture(builder, 2, 0, "first", first=(120, 12))
+    assert all(r.record.illegal for r in results)
+    # both planes of unit (0,0) take the Cb bytes of the 4:2:0 words
+    named = [[60 + j + 64 * i for j in range(4)] for i in range(4)]
+    assert results[0].cb == named and results[0].cr == named, "format_read_444: unit (0,0) does not read picture 1"
+    return builder
+
+
+def format_read_420():
+    # 4:4:4 pictures 0 and 2 end with pairs at address 63 of the Cb and Cr banks (luma rows 12 to 15), with
+    # chroma names that differ from each other and from the random chroma left there before. The
+    # first CUs of the 4:2:0 pictures 1 and 3 are flagged and read those words as chroma rows 24 to 27
+    # (vector (120,48), Cb banks) and 28 to 31 (vector (120,56), Cr banks). Their luma rows 48 to 63 are
+    # outside this picture height, so the case follows format_read_444, whose pictures wrote them.
+    builder = CaseBuilder("format_read_420", 128, 16, 125, follows=format_read_444())
+    for pic, vector, offset in ((0, (120, 48), 0), (2, (120, 56), 128)):
+        code_picture(builder, pic, 0, "last", named=offset)
+        results = code_picture(builder, pic + 1, 1, "first", first=vector)
+        assert all(r.record.illegal for r in results)
+        cb = [[(56 + j + 64 * i + offset) % 256 for j in range(2)] for i in range(2)]
+        cr = [[(60 + j + 64 * i + offset) % 256 for j in range(2)] for i in range(2)]
+        if vector[1] == 56:
+            cb = [[255 - v for v in row] for row in cb]
+            cr = [[255 - v for v in row] for row in cr]
+        assert results[0].cb == cb and results[0].cr == cr, f"format_read_420: unit (0,0) of picture {pic + 1}"
+    return builder
+
+
+def latency_16():
+    # The latency run of a pipe built with 16 lanes, at PIC_SIZE 8 x 1. Each 8x8 CU goes to an idle pipe or
+    # right behind the CU that it copies with vector (-8,0), in 4:4:4 and then in 4:2:0. The intra pictures
+    # 0 and 2 fill the words that the first CU of the next picture reads with vector (0,0), flagged.
+    builder = CaseBuilder("latency_16", 64, 8, 126, lanes=16)
+    for pic, chroma_420 in ((0, 0), (2, 1)):
+        builder.picture = Picture(pic, 64, 8, chroma_420)
+        for cu_x in range(8):
+            builder.code(Command(pic=pic, cu_x=cu_x, chroma_420=chroma_420, intra=1), offer=OFFER_IDLE)
+        builder.picture = Picture(pic + 1, 64, 8, chroma_420)
+        for cu_x in range(8):
+            vector = (0, 0) if cu_x == 0 else (-8, 0)
+            cmd = Command(pic=pic + 1, cu_x=cu_x, chroma_420=chroma_420, mv0_x=vector[0], mv0_y=vector[1])
+            results = builder.code(cmd, offer=OFFER_IDLE if cu_x % 2 == 0 else 0)
+            assert all(r.record.illegal == (cu_x == 0) for r in results)
+    return builder
+
+
 GENERATORS = {f.__name__: f for f in (workload, latency, mixed, straddle, busy_pipe, prefetch_all, chroma420,
                                       nonconforming, picture_change, picture_tall, reset_a, reset_b, lap_first,
                                       lap_hold, lap_three, one_row, three_row, height_case("height_5", 5, 120),
                                       height_case("height_2", 2, 121), height_case("height_4", 4, 122),
-                                      size_1x1, forward_sweep, format_change)}
+                                      size_1x1, forward_sweep, format_change, format_read_444,
+                                      format_read_420, latency_16)}
 
 
 def main():

@@ -645,9 +645,10 @@ def read_hex(path, count):
     return values
 
 
-def write_case(folder, pic_size, streams):
+def write_case(folder, pic_size, streams, lanes=LANES, follows=None):
     """streams[kind][pipe] is a list of integers for kind in FILE_ORDER and "offer". A stream without
-    entries has no file, and offer files are written only when some command has an offer control."""
+    entries has no file, and offer files are written only when some command has an offer control.
+    follows names the case whose final window contents this one starts from."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     counts = []
@@ -663,7 +664,9 @@ def write_case(folder, pic_size, streams):
         if offers and streams["offer"][pipe]:
             write_hex(folder / f"offer_{pipe}.hex", streams["offer"][pipe], FILE_WIDTHS["offer"])
     write_hex(folder / "counts.hex", counts, 32)
-    write_hex(folder / "cfg.hex", [pic_size, LANES, int(offers)], 32)
+    write_hex(folder / "cfg.hex", [pic_size, lanes, int(offers)], 32)
+    if follows:
+        (folder / "follows.txt").write_text(f"{follows}\n")
 
 
 def read_case(folder):
@@ -684,9 +687,12 @@ def pic_size_dimensions(pic_size):
     return 8 * get_bits(pic_size, 0, 11), 8 * get_bits(pic_size, 16, 11)
 
 
-def run_pipe_stream(pipe, pic_width, pic_height, commands, residuals, items):
-    """Expected samples and unit records of one pipe from its input streams (all as integers)."""
+def run_pipe_stream(pipe, pic_width, pic_height, commands, residuals, items, window=None):
+    """Expected samples and unit records of one pipe from its input streams (all as integers). A given
+    window is the pipe's content before the first command, and is updated in place."""
     model = PipeModel(pic_width, pic_height)
+    if window is not None:
+        model.window = window
     beat = 0
     total = sum(len(command_units(Command.unpack(word))) for word in commands)
     assert len(residuals) == min(total, RESIDUAL_ENTRIES), "residual entries must be the beats, up to the period"
@@ -713,20 +719,30 @@ def run_pipe_stream(pipe, pic_width, pic_height, commands, residuals, items):
     return samples, records
 
 
+def starting_windows(folder):
+    """Window contents of the four pipes before a case: empty, or where a case names the one it follows
+    (follows.txt), which the testbench plays right before it, that case's final contents."""
+    follows = Path(folder) / "follows.txt"
+    if not follows.exists():
+        return [Window() for _ in range(4)]
+    return run_case(Path(folder).parent / follows.read_text().strip())["windows"]
+
+
 def run_case(folder):
     """Recompute the expected outputs of a case folder from its inputs."""
     pic_size, _, streams = read_case(folder)
     pic_width, pic_height = pic_size_dimensions(pic_size)
+    windows = starting_windows(folder)
     samples = []
     records = []
     for pipe in range(4):
         s, r = run_pipe_stream(pipe, pic_width, pic_height, streams["cmd"][pipe], streams["res"][pipe],
-                               streams["pf"][pipe])
+                               streams["pf"][pipe], windows[pipe])
         samples.append(s)
         records.append(r)
     flags = flag_records(records)
     return {"smp": samples, "unit": [[r.pack() for r in rs] for rs in records],
-            "flg": [[f.pack() for f in fs] for fs in flags]}
+            "flg": [[f.pack() for f in fs] for fs in flags], "windows": windows}
 
 
 def check_case(folder):

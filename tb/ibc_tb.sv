@@ -829,6 +829,20 @@ module ibc_tb;
                      record[19:15], record[14:10], record[9:5], record[4:0]);
   endfunction
 
+  function automatic string sample_difference(logic [409:0] expected, logic [409:0] actual);
+    if (actual[409:384] != expected[409:384]) begin
+      return $sformatf("tag expected %s, got %s", tag_text(expected[409:384]), tag_text(actual[409:384]));
+    end
+    for (int b = 0; b < 48; b++) begin
+      if (actual[8 * b +: 8] != expected[8 * b +: 8]) begin
+        return $sformatf("%s, first wrong byte %0d (%s) expected %02h got %02h",
+                         tag_text(expected[409:384]), b, b < 16 ? "Y" : (b < 32 ? "Cb/420 chroma" : "Cr"),
+                         expected[8 * b +: 8], actual[8 * b +: 8]);
+      end
+    end
+    return "";
+  endfunction
+
   function automatic void check_sample(int lane);
     logic [409:0] expected;
     logic [409:0] actual;
@@ -841,21 +855,8 @@ module ibc_tb;
     end
     expected = smp_mem[lane * MaxUnits + index];
     if (actual != expected) begin
-      string detail;
-      detail = "";
-      if (actual[409:384] != expected[409:384]) begin
-        detail = $sformatf("tag expected %s, got %s", tag_text(expected[409:384]), tag_text(actual[409:384]));
-      end else begin
-        for (int b = 0; b < 48; b++) begin
-          if (actual[8 * b +: 8] != expected[8 * b +: 8]) begin
-            detail = $sformatf("%s, first wrong byte %0d (%s) expected %02h got %02h",
-                               tag_text(expected[409:384]), b, b < 16 ? "Y" : (b < 32 ? "Cb/420 chroma" : "Cr"),
-                               expected[8 * b +: 8], actual[8 * b +: 8]);
-            break;
-          end
-        end
-      end
-      fail($sformatf("sample mismatch on lane %0d beat %0d at cycle %0d: %s", lane, index, cycle, detail));
+      fail($sformatf("sample mismatch on lane %0d beat %0d at cycle %0d: %s", lane, index, cycle,
+                     sample_difference(expected, actual)));
     end
   endfunction
 
@@ -1081,6 +1082,301 @@ module ibc_tb;
     flg_pending = rst_n && flg_valid && !flg_ready;
     flg_pending_record = flg_data;
   end
+
+`ifdef IBC_TB_PIPE16
+  // ---------------------------------------------------------------------------
+  // Pipe at 16 lanes
+
+  // A standalone pipe built with LANES = 16 plays the pipe-0 streams of a case for the lanes16 tests.
+  // The sign-off builds leave it out, because their netlists and mutants of ibc_pipe are fixed at the
+  // built LANES = 8 and take no parameter. Outside those tests it stays in reset.
+  logic          lanes16_rst_n;
+  logic          lanes16_cmd_valid;
+  logic          lanes16_cmd_ready;
+  logic [95:0]   lanes16_cmd_data;
+  logic          lanes16_res_valid;
+  logic          lanes16_res_ready;
+  logic [431:0]  lanes16_res_data;
+  logic          lanes16_pf_valid;
+  logic          lanes16_pf_ready;
+  logic [534:0]  lanes16_pf_data;
+  logic          lanes16_smp_valid;
+  logic          lanes16_smp_ready;
+  logic [383:0]  lanes16_smp_data;
+  logic [25:0]   lanes16_smp_tag;
+  logic          lanes16_flg_valid;
+  logic          lanes16_flg_ready;
+  logic [58:0]   lanes16_flg_data;
+  logic [10:0]   lanes16_pic_width;
+  logic [10:0]   lanes16_pic_height;
+  logic          lanes16_busy;
+  logic [11:0]   lanes16_scan_out;
+
+  ibc_pipe #(.LANES(16)) pipe16 (
+    .clk            (clk),
+    .rst_n          (lanes16_rst_n),
+    .cmd_valid      (lanes16_cmd_valid),
+    .cmd_ready      (lanes16_cmd_ready),
+    .cmd_data       (lanes16_cmd_data),
+    .res_valid      (lanes16_res_valid),
+    .res_ready      (lanes16_res_ready),
+    .res_data       (lanes16_res_data),
+    .pf_valid       (lanes16_pf_valid),
+    .pf_ready       (lanes16_pf_ready),
+    .pf_data        (lanes16_pf_data),
+    .smp_valid      (lanes16_smp_valid),
+    .smp_ready      (lanes16_smp_ready),
+    .smp_data       (lanes16_smp_data),
+    .smp_tag        (lanes16_smp_tag),
+    .flg_valid      (lanes16_flg_valid),
+    .flg_ready      (lanes16_flg_ready),
+    .flg_data       (lanes16_flg_data),
+    .cfg_pic_width  (lanes16_pic_width),
+    .cfg_pic_height (lanes16_pic_height),
+    .busy           (lanes16_busy),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[11:0]),
+    .scan_out       (lanes16_scan_out)
+  );
+
+  bit     lanes16_on;
+  int     lanes16_cmd_sent;
+  int     lanes16_cmd_offer;
+  int     lanes16_res_sent;
+  int     lanes16_res_offer;
+  int     lanes16_pf_sent;
+  int     lanes16_pf_offer;
+  int     lanes16_smp_seen;
+  int     lanes16_flg_seen;
+  int     lanes16_units_issued;
+  int     lanes16_latency_next;
+  int     lanes16_record_command;
+  longint lanes16_last_beat;
+  longint lanes16_worst_idle;
+  longint lanes16_worst_behind;
+  longint lanes16_cmd_cycle [MaxCommands];
+  int     lanes16_cmd_first_unit [MaxCommands];
+  bit     lanes16_cmd_behind [MaxCommands];
+
+  initial begin
+    lanes16_rst_n = 1'b0;
+    lanes16_on = 1'b0;
+    lanes16_cmd_valid = 1'b0;
+    lanes16_cmd_data = '0;
+    lanes16_res_valid = 1'b0;
+    lanes16_res_data = '0;
+    lanes16_pf_valid = 1'b0;
+    lanes16_pf_data = '0;
+    lanes16_smp_ready = 1'b1;
+    lanes16_flg_ready = 1'b1;
+    lanes16_pic_width = 11'd1;
+    lanes16_pic_height = 11'd1;
+  end
+
+  // Offer control as at the top: bit 31 waits for an idle pipe, bits 7:0 after the previous transfer.
+  function automatic bit lanes16_command_allowed();
+    logic [31:0] control;
+    control = offer_mem[lanes16_cmd_sent];
+    if (control[31] && (lanes16_smp_seen != lanes16_units_issued || cycle < lanes16_last_beat + 16)) begin
+      return 1'b0;
+    end
+    return lanes16_cmd_sent == 0 || cycle >= lanes16_cmd_cycle[lanes16_cmd_sent - 1] + longint'(control[7:0]);
+  endfunction
+
+  always @(negedge clk) begin
+    if (!lanes16_on || !lanes16_rst_n) begin
+      lanes16_cmd_valid = 1'b0;
+      lanes16_res_valid = 1'b0;
+      lanes16_pf_valid = 1'b0;
+    end else begin
+      if (!(lanes16_cmd_valid && lanes16_cmd_sent == lanes16_cmd_offer)) begin
+        lanes16_cmd_valid = 1'b0;
+        if (lanes16_cmd_sent < cmd_count[0] && lanes16_command_allowed()) begin
+          lanes16_cmd_offer = lanes16_cmd_sent;
+          lanes16_cmd_data = cmd_mem[lanes16_cmd_sent];
+          lanes16_cmd_valid = 1'b1;
+        end
+      end
+      if (!(lanes16_res_valid && lanes16_res_sent == lanes16_res_offer)) begin
+        lanes16_res_valid = 1'b0;
+        if (lanes16_res_sent < res_count[0]) begin
+          lanes16_res_offer = lanes16_res_sent;
+          lanes16_res_data = res_mem[lanes16_res_sent % res_entries[0]];
+          lanes16_res_valid = 1'b1;
+        end
+      end
+      if (!(lanes16_pf_valid && lanes16_pf_sent == lanes16_pf_offer)) begin
+        lanes16_pf_valid = 1'b0;
+        if (lanes16_pf_sent < pf_count[0]) begin
+          lanes16_pf_offer = lanes16_pf_sent;
+          lanes16_pf_data = pf_mem[lanes16_pf_sent];
+          lanes16_pf_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic bit unit_in_pb1(logic [95:0] command, int u, int v);
+    int side;
+    int part;
+    side = 2 << command[23:22];
+    part = int'(command[29:27]);
+    if (part == 7 || (side == 2 && part >= 3)) begin
+      part = 0;
+    end
+    case (part)
+      1: return v >= side / 2;
+      2: return u >= side / 2;
+      3: return v >= side / 4;
+      4: return v >= 3 * side / 4;
+      5: return u >= side / 4;
+      6: return u >= 3 * side / 4;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void lanes16_check_sample();
+    logic [409:0] actual;
+    logic [409:0] expected;
+    actual = {lanes16_smp_tag, lanes16_smp_data};
+    if (lanes16_smp_seen >= smp_count[0]) begin
+      fail($sformatf("16-lane pipe: extra sample beat %0d beyond the %0d expected (%s)", lanes16_smp_seen,
+                     smp_count[0], tag_text(actual[409:384])));
+    end
+    expected = smp_mem[lanes16_smp_seen];
+    if (actual != expected) begin
+      fail($sformatf("16-lane pipe: sample mismatch in %s beat %0d at cycle %0d: %s", case_loaded, lanes16_smp_seen,
+                     cycle, sample_difference(expected, actual)));
+    end
+  endfunction
+
+  // A unit record repeats its sample tag, with intra and the vector from its command and the illegal bit
+  // from its region's flag record.
+  function automatic void lanes16_check_record();
+    logic [95:0]  command;
+    logic [409:0] beat;
+    logic [58:0]  expected;
+    logic [15:0]  mv_x;
+    logic [15:0]  mv_y;
+    int index;
+    bit pb1;
+    index = lanes16_flg_seen;
+    if (index >= smp_count[0]) begin
+      fail($sformatf("16-lane pipe: extra unit record %0d beyond the %0d expected", index, smp_count[0]));
+    end
+    while (lanes16_record_command + 1 < cmd_count[0] && cmd_unit_start[lanes16_record_command + 1] <= index) begin
+      lanes16_record_command++;
+    end
+    command = cmd_mem[lanes16_record_command];
+    beat = smp_mem[index];
+    pb1 = unit_in_pb1(command, int'(beat[387:384]) - 2 * int'(command[18:16]),
+                      int'(beat[391:388]) - 2 * int'(command[21:19]));
+    mv_x = command[25] ? '0 : (pb1 ? command[77:62] : command[45:30]);
+    mv_y = command[25] ? '0 : (pb1 ? command[93:78] : command[61:46]);
+    expected = {flg_mem[index / 4][20 + index % 4], mv_y, mv_x, beat[409], command[25], beat[407:384]};
+    if (lanes16_flg_data != expected) begin
+      fail($sformatf("16-lane pipe: unit record %0d of %s at cycle %0d is %015h, expected %015h", index, case_loaded,
+                     cycle, lanes16_flg_data, expected));
+    end
+  endfunction
+
+  function automatic void lanes16_track_latency();
+    int index;
+    longint latency;
+    index = lanes16_latency_next;
+    if (index < lanes16_cmd_sent && lanes16_cmd_first_unit[index] == lanes16_smp_seen) begin
+      latency = cycle - lanes16_cmd_cycle[index];
+      if (lanes16_cmd_behind[index] && latency > lanes16_worst_behind) begin
+        lanes16_worst_behind = latency;
+      end
+      if (!lanes16_cmd_behind[index] && latency > lanes16_worst_idle) begin
+        lanes16_worst_idle = latency;
+      end
+      lanes16_latency_next++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (lanes16_rst_n) begin
+      if (lanes16_cmd_valid && lanes16_cmd_ready) begin
+        if (!lanes16_on || lanes16_cmd_sent != lanes16_cmd_offer) begin
+          fail("16-lane pipe: command driver lost track of its offer");
+        end
+        lanes16_cmd_cycle[lanes16_cmd_sent] = cycle;
+        lanes16_cmd_first_unit[lanes16_cmd_sent] = lanes16_units_issued;
+        lanes16_cmd_behind[lanes16_cmd_sent] = lanes16_smp_seen != lanes16_units_issued;
+        lanes16_units_issued += command_units(lanes16_cmd_data);
+        lanes16_cmd_sent++;
+        last_progress = cycle;
+      end
+      if (lanes16_res_valid && lanes16_res_ready) begin
+        lanes16_res_sent++;
+        last_progress = cycle;
+      end
+      if (lanes16_pf_valid && lanes16_pf_ready) begin
+        lanes16_pf_sent++;
+        last_progress = cycle;
+      end
+      if (lanes16_smp_valid && lanes16_smp_ready) begin
+        lanes16_check_sample();
+        lanes16_track_latency();
+        lanes16_smp_seen++;
+        lanes16_last_beat = cycle;
+        last_progress = cycle;
+      end
+      if (lanes16_flg_valid && lanes16_flg_ready) begin
+        lanes16_check_record();
+        lanes16_flg_seen++;
+        last_progress = cycle;
+      end
+    end
+  end
+
+  // Plays the pipe-0 streams of a case. PIC_SIZE changes only while the pipe is idle.
+  task automatic lanes16_play(string name);
+    load_case(name);
+    if (cmd_count[1] != 0 || cmd_count[2] != 0 || cmd_count[3] != 0) begin
+      fail($sformatf("case %s has commands for pipes 1 to 3, which the 16-lane pipe cannot play", name));
+    end
+    while (lanes16_busy) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    lanes16_pic_width = case_pic_size[10:0];
+    lanes16_pic_height = case_pic_size[26:16];
+    lanes16_cmd_sent = 0;
+    lanes16_cmd_offer = 0;
+    lanes16_res_sent = 0;
+    lanes16_res_offer = 0;
+    lanes16_pf_sent = 0;
+    lanes16_pf_offer = 0;
+    lanes16_smp_seen = 0;
+    lanes16_flg_seen = 0;
+    lanes16_units_issued = 0;
+    lanes16_latency_next = 0;
+    lanes16_record_command = 0;
+    lanes16_last_beat = cycle;
+    lanes16_worst_idle = 0;
+    lanes16_worst_behind = 0;
+    last_progress = cycle;
+    lanes16_on = 1'b1;
+    while (lanes16_cmd_sent != cmd_count[0] || lanes16_res_sent != res_count[0] || lanes16_pf_sent != pf_count[0] ||
+           lanes16_smp_seen != smp_count[0] || lanes16_flg_seen != smp_count[0]) begin
+      @(posedge clk);
+      if (cycle - last_progress > StallLimit) begin
+        fail($sformatf("16-lane pipe stalled in %s: commands %0d/%0d residuals %0d/%0d prefetch %0d/%0d samples %0d/%0d records %0d/%0d",
+                       name, lanes16_cmd_sent, cmd_count[0], lanes16_res_sent, res_count[0], lanes16_pf_sent,
+                       pf_count[0], lanes16_smp_seen, smp_count[0], lanes16_flg_seen, smp_count[0]));
+      end
+    end
+    lanes16_on = 1'b0;
+    repeat (200) @(posedge clk);
+    if (lanes16_busy) begin
+      fail($sformatf("16-lane pipe still busy 200 cycles after the last output of %s", name));
+    end
+    $display("%s on the 16-lane pipe: %0d units", name, smp_count[0]);
+  endtask
+`endif
 
   // ---------------------------------------------------------------------------
   // AHB-Lite master and monitor
@@ -1671,6 +1967,10 @@ module ibc_tb;
         input_gaps = 1'b0;
         random_receivers = 1'b0;
         play_case("format_change");
+        // A flagged read in the new format right behind the last pairs of the previous picture, which
+        // write the words that it reads. The second case reads luma that the first one left.
+        play_case("format_read_444");
+        play_case("format_read_420");
       end
       "nonconforming": begin
         play_case("nonconforming");
@@ -1709,6 +2009,38 @@ module ibc_tb;
       "mixed": play_case("mixed");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests of the 16-lane pipe
+
+  task automatic run_lanes16_test();
+`ifdef IBC_TB_PIPE16
+    repeat (16) @(negedge clk);
+    lanes16_rst_n = 1'b1;
+    case (test_name)
+      "lanes16_latency": begin
+        // command to samples at 16 lanes, where the scaling leaves the cycles as they are
+        lanes16_play("latency_16");
+        if (case_lanes != 16) begin
+          fail($sformatf("case latency_16 is written for %0d lanes", case_lanes));
+        end
+        $display("16-lane pipe: longest command to samples into an idle pipe %0d, right behind %0d",
+                 lanes16_worst_idle, lanes16_worst_behind);
+        if (scaled(lanes16_worst_idle) > LatencyLimit || scaled(lanes16_worst_behind) > LatencyLimit) begin
+          fail($sformatf("16-lane pipe: command to samples takes up to %0d cycles into an idle pipe and %0d right behind, over %0d",
+                         scaled(lanes16_worst_idle), scaled(lanes16_worst_behind), LatencyLimit));
+        end
+      end
+      "lanes16_format": begin
+        lanes16_play("format_read_444");
+        lanes16_play("format_read_420");
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+`else
+    fail($sformatf("test %s needs the bench built with IBC_TB_PIPE16, which adds the 16-lane pipe", test_name));
+`endif
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2390,6 +2722,7 @@ module ibc_tb;
       "resets": run_reset_test();
       "workload", "latency", "straddle", "busy_pipe", "prefetch_all", "chroma420", "nonconforming",
       "picture_change", "picture_tall", "mixed": run_case_test();
+      "lanes16_latency", "lanes16_format": run_lanes16_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
