@@ -145,7 +145,7 @@ module ibc_pipe
   logic             op_write;
   logic [11:0][7:0] op_address;
   logic [11:0]      capture;
-  logic             capture_slot;
+  logic [11:0]      capture_slot;
   lane_slot_t       lane_slot;
   lane_item_t       lane_item;
   logic             plan_active;
@@ -211,7 +211,7 @@ module ibc_pipe
       .op_write        (op_write),
       .op_address      (op_address[m]),
       .capture         (capture[m]),
-      .capture_slot    (capture_slot),
+      .capture_slot    (capture_slot[m]),
       .entry_word      ({entry_word[2][m], entry_word[1][m], entry_word[0][m]}),
       .forward_valid   (forward_valid[m]),
       .forward_address (forward_address[m]),

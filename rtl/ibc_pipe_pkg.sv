@@ -30,6 +30,7 @@ package ibc_pipe_pkg;
     logic [5:0]  row_y;
     logic [1:0]  coff;
     logic [3:0]  cword_x;
+    logic        chroma_slot;
     logic [4:0]  crow_y;
     logic        fx;
     logic        fy;

@@ -53,7 +53,7 @@ module ibc_pipe_plan
 
   // P4 capture
   output logic [11:0]          capture,
-  output logic                 capture_slot,
+  output logic [11:0]          capture_slot,
 
   // P5 schedule
   output lane_slot_t           lane_slot,
@@ -73,6 +73,7 @@ module ibc_pipe_plan
   logic [3:0]       board_valid;
   logic [3:0][7:0]  board_slot;
   logic [3:0][3:0]  board_count;
+  logic [3:0]       board_420;
   logic             claim_valid [CLAIMS];
   logic [1:0]       claim_pass [CLAIMS];
   logic [3:0]       quiet;
@@ -81,9 +82,11 @@ module ibc_pipe_plan
   logic             pending_late;
   logic             tok3_valid;
   logic             tok3_slot;
+  logic             tok3_chroma_slot;
   logic [11:0]      tok3_enable;
   logic             tok4_valid;
   logic             tok4_slot;
+  logic             tok4_chroma_slot;
   logic [11:0]      tok4_enable;
 
   // current burst geometry
@@ -93,6 +96,7 @@ module ibc_pipe_plan
   logic [3:0]       burst_word_x;
   logic [5:0]       burst_row_y;
   logic [3:0]       burst_cword_x;
+  logic             burst_chroma_slot;
   logic [4:0]       burst_crow_y;
   logic             burst_chroma_420;
 
@@ -144,7 +148,9 @@ module ibc_pipe_plan
   assign queue_free = (queue_count != 3'd3) || pop;
   assign board_free = !item.pair_last || !(&board_valid);
 
-  // scoreboard: wait while a pair that this item reads is more than two cycles short of P8
+  // Scoreboard: wait while a pair that this item reads is more than two cycles short of P8. A pair
+  // of the other chroma format puts its chroma words where this item's footprint does not look, so
+  // any such pair in flight holds the item.
   function automatic logic in_range(input logic [3:0] value, input logic [3:0] low, input logic [1:0] span);
     logic [3:0] distance;
     distance = value - low;
@@ -161,7 +167,8 @@ module ibc_pipe_plan
       chroma_hit = item.chroma_420
                    && in_range(board_slot[e][7:4], item.cfoot_y, item.cfoot_y_span)
                    && in_range(board_slot[e][3:0], item.cfoot_x, item.cfoot_x_span);
-      if (board_valid[e] && board_count[e] > 4'd2 && reads && (luma_hit || chroma_hit)) begin
+      if (board_valid[e] && board_count[e] > 4'd2 && reads
+          && (luma_hit || chroma_hit || (board_420[e] != item.chroma_420))) begin
         hazard = 1'b1;
       end
     end
@@ -188,6 +195,7 @@ module ibc_pipe_plan
   logic [3:0] geo_word_x;
   logic [5:0] geo_row_y;
   logic [3:0] geo_cword_x;
+  logic       geo_chroma_slot;
   logic [4:0] geo_crow_y;
   logic       geo_chroma_420;
 
@@ -199,6 +207,7 @@ module ibc_pipe_plan
   assign geo_word_x = pass_now ? burst_word_x : item.word_x;
   assign geo_row_y = pass_now ? burst_row_y : item.row_y;
   assign geo_cword_x = pass_now ? burst_cword_x : item.cword_x;
+  assign geo_chroma_slot = pass_now ? burst_chroma_slot : item.chroma_slot;
   assign geo_crow_y = pass_now ? burst_crow_y : item.crow_y;
   assign geo_chroma_420 = pass_now ? burst_chroma_420 : item.chroma_420;
 
@@ -241,7 +250,7 @@ module ibc_pipe_plan
   assign write_done = pin_write && !hold;
   assign write_in_pins = pin_write;
   assign capture = (tok4_valid && !hold) ? tok4_enable : 12'd0;
-  assign capture_slot = tok4_slot;
+  assign capture_slot = {{8{tok4_chroma_slot}}, {4{tok4_slot}}};
 
   // legality of each unit, from geometry alone
   logic [1:0] illegal;
@@ -466,9 +475,11 @@ module ibc_pipe_plan
         pending_late <= pending && !write_now;
         tok3_valid <= read_now;
         tok3_slot <= pass[0];
+        tok3_chroma_slot <= pass[0] ^ geo_chroma_slot;
         tok3_enable <= read_enable;
         tok4_valid <= tok3_valid;
         tok4_slot <= tok3_slot;
+        tok4_chroma_slot <= tok3_chroma_slot;
         tok4_enable <= tok3_enable;
       end
     end
@@ -483,6 +494,7 @@ module ibc_pipe_plan
       end
       if (start && item.pair_last) begin
         board_slot[board_pick] <= {item.unit_y, item.ctu_x[0], item.unit_x[3:1]};
+        board_420[board_pick] <= item.chroma_420;
         board_count[board_pick] <= (direct ? 4'd2 : 4'd4) + {3'd0, two_pass} + units;
       end
     end
@@ -534,6 +546,7 @@ module ibc_pipe_plan
     burst_word_x <= item.word_x;
     burst_row_y <= item.row_y;
     burst_cword_x <= item.cword_x;
+    burst_chroma_slot <= item.chroma_slot;
     burst_crow_y <= item.crow_y;
     burst_chroma_420 <= item.chroma_420;
   end

@@ -295,10 +295,13 @@ module ibc_pipe_walk
   assign chroma_inside = |(ccol_in & chroma_cols_used) && |(crow_in & chroma_rows_used);
   assign reads_window = !intra && (!marked || luma_inside || (chroma_420 && chroma_inside));
 
-  // read passes: word k of every bank row in pass k
+  // Read passes: luma word k of every bank row in pass k. The chroma words count from the first
+  // word that the gather uses, which lies one word past the 5x5 origin when the margin column is
+  // not needed, and that word goes to the second window data register.
   logic       luma_last_word;
   logic [1:0] chroma_first_word;
   logic [1:0] chroma_last_word;
+  logic [1:0] chroma_last_pass;
   logic [1:0] last_word;
   logic [2:0] luma_en;
   logic [2:0] chroma_en;
@@ -307,16 +310,17 @@ module ibc_pipe_walk
   assign luma_last_word = two ? (ref_x[2:0] != 3'd0) : (ref_x[2:0] >= 3'd5);
   assign chroma_first_word = (!odd_x && cref_x[1:0] == 2'd3) ? 2'd1 : 2'd0;
   assign chroma_last_word = 2'(({2'b00, cref_x[1:0]} + (two ? 4'd4 : 4'd2) + (odd_x ? 4'd2 : 4'd0)) >> 2);
+  assign chroma_last_pass = chroma_last_word - chroma_first_word;
 
   always_comb begin
     last_word = {1'b0, luma_last_word};
-    if (chroma_420 && chroma_last_word > last_word) begin
-      last_word = chroma_last_word;
+    if (chroma_420 && chroma_last_pass > last_word) begin
+      last_word = chroma_last_pass;
     end
     for (int k = 0; k < 3; k++) begin
       luma_en[k] = reads_window && (2'(k) <= {1'b0, luma_last_word});
       if (chroma_420) begin
-        chroma_en[k] = reads_window && (2'(k) >= chroma_first_word) && (2'(k) <= chroma_last_word);
+        chroma_en[k] = reads_window && (2'(k) <= chroma_last_pass);
       end else begin
         chroma_en[k] = luma_en[k];
       end
@@ -364,7 +368,8 @@ module ibc_pipe_walk
     next_item.word_x = ref_x[6:3];
     next_item.row_y = ref_y[5:0];
     next_item.coff = cref_x[1:0];
-    next_item.cword_x = cref_x[5:2];
+    next_item.cword_x = cref_x[5:2] + {2'b00, chroma_first_word};
+    next_item.chroma_slot = chroma_420 && chroma_first_word[0];
     next_item.crow_y = cref_y[4:0];
     next_item.fx = odd_x;
     next_item.fy = odd_y;
