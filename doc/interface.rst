@@ -163,6 +163,9 @@ Top ports
      - clk, hclk (bit 63)
      - Chain outputs, same order
 
+In mode ``func``, ``clk`` and ``hclk`` may each run slower than their rated period, in any ratio to each
+other. ``hclk`` may stop while no AHB transfer is in progress.
+
 In mode ``shift``, ``clk`` carries ``scan_clk`` and ``hclk`` carries ``scan_hclk``, both 10 ns from one
 tester clock. Chain 63 holds the ``hclk`` flops and shifts on ``scan_hclk``, and every other chain shifts
 on ``scan_clk``. Scan chains are stitched after synthesis, so in the RTL ``scan_in`` is unused and
@@ -212,7 +215,9 @@ the top on ``cfg_*``. Its reset is already synchronized to ``clk``.
    * - ``busy``
      - out
      - 1
-     - The pipe holds a command or unit not yet fully delivered
+     - The pipe holds a command, or a unit whose sample beat, unit record or window write-back is not
+       done. It rises in the cycle after a command transfers and falls in the cycle after the last of
+       these
    * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      -
      -
@@ -665,17 +670,19 @@ started by ``ahb_htrans[1]`` alone (NONSEQ or SEQ); IDLE and BUSY are both taken
      - PIC_SIZE
      - RW
      - 0x0087_00F0
-     - ``[10:0]`` width and ``[26:16]`` height, in units of 8 luma samples (default 1920x1080)
+     - ``[10:0]`` width and ``[26:16]`` height, in units of 8 luma samples (default 1920x1080). Other
+       bits read as zero
    * - 0x008
      - STATUS
      - RO
      - 0
-     - ``[3:0]`` pipe busy, ``[4]`` tracker busy
+     - ``[3:0]`` pipe busy, ``[4]`` tracker busy: a flag record or line-memory entry is still owed for
+       units already taken, or a CTU row's line-memory read is open
    * - 0x00C
      - FLAG_COUNT
      - RW
      - 0
-     - Units flagged illegal since reset, saturating. A write clears it
+     - Units flagged illegal since reset, 32 bits, saturating at 0xFFFF_FFFF. A write clears it
    * - 0x010
      - SCRATCH
      - RW
@@ -689,15 +696,16 @@ early leaves the row below waiting for line entries. A write of FLAG_COUNT clear
 same cycle are counted after the clear.
 
 IDLE and BUSY transfers get a zero-wait OKAY. A read or write is answered after its request has crossed to
-``clk`` and back, so ``ahb_hreadyout`` is low for a few ``hclk`` cycles of every read or write. An ERROR
-response takes two cycles, the first with ``ahb_hreadyout`` low, as AHB-Lite requires. While ``hresetn``
-is low, ``ahb_hreadyout`` is high.
+``clk`` and back, so ``ahb_hreadyout`` is low for a few ``hclk`` cycles of every read or write at the
+rated clocks. An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, as AHB-Lite
+requires. While ``hresetn`` is low, ``ahb_hreadyout`` is high.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop synchronizer in their own
-domain. All other flops reset synchronously, so each clock must run during a reset.
+domain. All other flops reset synchronously, so each clock must run for the minimum length given
+below. After that ``clk`` may stop while ``rst_n`` stays low, and AHB transfers then end with ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +718,8 @@ domain. All other flops reset synchronously, so each clock must run during a res
      - Pipes, intake, tracker, line-memory laps, flag merge, registers. Commands, units and records in
        flight are lost. Window and line-memory contents are kept but are stale, so the next picture
        must start at CTU row 0. AHB transfers end with ERROR from the synchronized reset onward,
-       including one already waiting for the core
+       including one already waiting for the core, and a write that ends with ERROR leaves every
+       register at its reset value
    * - ``hresetn`` alone
      - 6 cycles of ``hclk`` and 16 of ``clk``
      - The AHB front end. A transfer in flight when ``hresetn`` falls may or may not take effect and ends
@@ -721,12 +730,16 @@ domain. All other flops reset synchronously, so each clock must run during a res
      - Everything
 
 No port accepts a transfer while the logic behind it is in reset: every ready is low and every valid out
-is low from the clock edge after ``rst_n`` is seen low (through the synchronizer) until two cycles after
-its release. The first command can transfer in the first cycle in which ``cmd_ready`` is high again.
+is low from the clock edge after ``rst_n`` is seen low through the second rising edge of ``clk`` after
+``rst_n`` rises. A ready can be high again from the third edge (the fourth when the synchronizer takes
+the release an edge late). The first command can transfer in the first cycle in which ``cmd_ready`` is
+high again.
 
-An AHB transfer whose address phase comes before the third rising edge of ``hclk`` after ``hresetn``
-rises, or before the release of ``rst_n`` has crossed into ``hclk`` (at most 2 cycles of ``clk`` and 3 of
-``hclk``), ends with ERROR. Every later transfer is served normally.
+An AHB transfer whose address phase is sampled at the first or second rising edge of ``hclk`` after
+``hresetn`` rises ends with ERROR, at the third it may end with ERROR, and from the fourth on it is
+served. A transfer whose address phase comes before the release of ``rst_n`` has crossed into ``hclk``
+(at most 2 cycles of ``clk`` and 3 of ``hclk``) also ends with ERROR, and every later one is served
+normally.
 
 Performance
 -----------

@@ -214,7 +214,8 @@ acknowledge has come back, which is about four ``hclk`` cycles for a single tran
 
 The core's reset state is synchronized into ``hclk`` as well. While the core is in reset every
 transfer, including one already waiting for the acknowledge, ends with a two-cycle ERROR response, so a
-configuration write during a long core reset (or with ``clk`` stopped) never holds the AHB fabric.
+configuration write during a long core reset never holds the AHB fabric. Once the reset has run its
+minimum length, ``clk`` may stop while ``rst_n`` stays low, and AHB transfers then still end with ERROR.
 
 Throughput and latency
 ----------------------
@@ -388,9 +389,9 @@ handshake bit has passed its two-flop synchronizer.
 Both resets are asynchronous inputs. Each is asserted at once and released through ``ibc_reset_sync``, a
 two-flop synchronizer in its own domain. These two are the only flops with an asynchronous reset,
 because ASAP7 has no scan flop with one. Every other flop is reset synchronously or not at all where
-the datapath needs none (window registers, lanes, filter), so both clocks must run during a reset. The
-pipes take the synchronized core reset from the top. What each reset clears and its minimum length are
-given in the interface (Resets).
+the datapath needs none (window registers, lanes, filter), so both clocks must run for a reset's minimum
+length. The pipes take the synchronized core reset from the top. What each reset clears and its minimum
+length are given in the interface (Resets).
 
 Scan and clock gating
 ---------------------
