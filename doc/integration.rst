@@ -43,8 +43,9 @@ Clocks and resets
 
 Both resets (``rst_n`` for the core, ``hresetn`` for the AHB front end) are active low and may be
 asserted asynchronously. The block synchronizes their release itself. Every other flop is reset
-synchronously, so both clocks must run while a reset is held. The minimum length of each reset, and
-what a reset of one domain alone clears, are given in the interface (Resets).
+synchronously, so each clock must run for the minimum length of its reset. After that ``clk`` may
+stop while ``rst_n`` stays low. The minimum lengths, and what a reset of one domain alone clears, are
+given in the interface (Resets).
 
 After a core reset the registers return to their reset values (PIC_SIZE to 1920x1080), commands and
 units in flight are lost, and the window and line memories hold stale data. The next picture must
@@ -117,7 +118,7 @@ Configuration port
 
 The AHB-Lite port serves 32-bit accesses to the registers in the interface (Configuration registers)
 and answers every other access with ERROR. Each transfer crosses into the core clock domain and back,
-so ``ahb_hreadyout`` is low for a few ``hclk`` cycles of every transfer.
+so ``ahb_hreadyout`` is low for a few ``hclk`` cycles of every transfer at the rated clocks.
 
 Scan and test
 -------------
