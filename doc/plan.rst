@@ -107,7 +107,10 @@ An 8x4 reference touches four consecutive rows and therefore four different bank
 edge is a multiple of 8 it needs one word in each bank, which is one read pass. Otherwise it needs two
 words in each bank, which is two passes. The three planes are read in parallel. A 4:2:0 reference
 with an odd vector component needs the 5x5 chroma block of each unit (one sample of margin on each
-side), which spans at most five chroma rows, so it still hits distinct banks among the eight.
+side), which spans at most five chroma rows, so it still hits distinct banks among the eight. The
+chroma words are counted from the first one that the gather uses. With even vector components the
+margin column is not needed, so a 4:2:0 reference aligned to 8 luma samples also takes one pass, its
+chroma word going to the second window data register of each chroma bank.
 
 Two cases do not fit one contiguous 8x4 reference:
 
@@ -131,6 +134,10 @@ waits until the producing pair leaves P8, then takes the word forwarded from P8 
 write-combining buffer into its P4 registers. The result is the window as if every earlier pair had
 been written. A reference into the pair being rebuilt sees the older content and does not wait, so a
 pair never waits for its own words.
+
+Each entry also keeps its pair's chroma format. A 4:2:0 pair writes its chroma at other addresses than
+a 4:4:4 pair at the same place, so after a format change a gather that reads the window waits for every
+pair of the other format still in flight, whatever its footprint.
 
 The scoreboard only decides whether to wait or forward. Legality is decided at P1 from geometry alone
 (inside the picture, decoded before the current CU, inside the window unless marked), so the flag never
