@@ -133,7 +133,7 @@ check-floorplan: build/ibc_pipe/5_2_place.odb build/ibc_top/5_2_place.odb
 	LEVEL=ibc_pipe DATABASE=build/ibc_pipe/5_2_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=ibc_top DATABASE=build/ibc_top/5_2_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The top's bump feed points in its sign-off configuration, from its power grid
+# The top's bump feed points for both of its sign-off configurations, from its power grid
 bump-sources: build/ibc_top/4_pdn.odb
 	$(OPENROAD) scripts/bump_sources.tcl
 

@@ -67,7 +67,8 @@ called for it, the hazard it brings and what covers that hazard.
      - serious
      - Each bump is a 16 um pad read as points on the M9 straps under it, and the 3% is split as 0.6%
        in the pipe and 2.4% in the top.
-     - signoff's ir check at both levels, with the bump sources in the top's configuration
+     - signoff's ir check at both levels, with the bump sources that the top's stock and ECO
+       configurations share
    * - 7
      - A picture one CTU wide and four rows tall. Its last row reads memory 0 while its sample lane is
        held for 300 cycles. Pipe 0 starts the next picture's row 0 and overwrites memory 0, and the last

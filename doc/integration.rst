@@ -193,9 +193,9 @@ The targets most used are:
    * - Target
      - What it does
    * - ``make ci``
-     - What CI runs: the reference model's tests, the sign-off command's lock, design, bench and mutant
-       checks at both levels, the pipe through global placement with its floorplan check, and the early
-       sign-off of both levels
+     - What CI runs: the reference model's tests, the comparison of the top's two sets of bump feed
+       points, the sign-off command's lock, design, bench and mutant checks at both levels, the pipe
+       through global placement with its floorplan check, and the early sign-off of both levels
    * - ``make model``
      - The Murphi models of the line-memory laps and the window pipeline (needs rumur, outside CI)
    * - ``make flow``

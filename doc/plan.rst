@@ -706,7 +706,10 @@ of 0.544 um every 20 um over the whole die (run ``top_power_grid_first``). They 
 tracks over each pipe. The M9 straps are the top's supply pins.
 
 The top is fed from 16 um bumps on M9, each rail on a 50 um grid offset by 25 um from the other.
-Signoff reads each bump as points on the M9 straps under its pad, not as one point. The pipes' SRAMs
+Signoff reads each bump as points on the M9 straps under its pad, not as one point.
+``make bump-sources`` finds those points on the top's power grid (``scripts/bump_sources.tcl``) and
+writes them to ``signoff/ibc_top_bumps.toml``, which the stock and ECO configurations of the top both
+include. CI fails when the two configurations read different points. The pipes' SRAMs
 alone dissipate 12 x 2.0 = 24 mW in 100 x 200 um, 1.2 W/mm\ :sup:`2`, and about 1.7 W/mm\ :sup:`2` with
 the logic is assumed (estimate). With one point a bump, the design review's 2.7% at 1.6 W/mm\
 :sup:`2` scales to 2.7 x 1.7 / 1.6 = 2.87%, over the top's 2.4%, so the pad model matters. The line
@@ -839,11 +842,12 @@ their ECO databases in the same way as ``make eco-views`` does for the pipe, and
 GDS, netlist, parasitics and change report (see *Rhodolite-IBC integration notes*, Hand-off views).
 
 ``signoff/ibc_pipe_eco.toml`` and ``signoff/ibc_top_eco.toml`` include the same locked limits as the
-first sign-off. Their corners take their Liberty and extraction rules from ``build/kit_update``, and
-their ``[frozen]`` table compares the ECO layout with the first sign-off's database: ports, pins and
-their order, the outline, the placement of every cell of the start (macros and pipes included), the
-clock tree and the logic, in which only sizes, Vt, buffers and pin swaps may differ. Their own goals
-are ``cells_moved`` and ``cells_removed`` of at most 0.
+first sign-off, and the top's also includes the same bump feed points. Their corners take their
+Liberty and extraction rules from ``build/kit_update``, and their ``[frozen]`` table compares the ECO
+layout with the first sign-off's database: ports, pins and their order, the outline, the placement
+of every cell of the start (macros and pipes included), the clock tree and the logic, in which only
+sizes, Vt, buffers and pin swaps may differ. Their own goals are ``cells_moved`` and
+``cells_removed`` of at most 0.
 
 Verification
 ------------

@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: model model-test cases bench bench-pipe ci ci-signoff
+.PHONY: model model-test cases bench bench-pipe ci ci-signoff power-sources-check
 
 # Murphi models of the line-memory laps and the window pipeline (outside CI)
 model:
@@ -29,8 +29,12 @@ ci-signoff:
 	signoff run signoff/ibc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/so/ci_top
 	signoff run signoff/ibc_pipe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/so/ci_pipe
 
+# The top's stock and ECO sign-off must feed the grid from the same bump points
+power-sources-check:
+	$(PYTHON) scripts/power_sources_check.py signoff/ibc_top.toml signoff/ibc_top_eco.toml
+
 # Everything CI runs; the last line counts the steps
-CI_STEPS := model-test ci-signoff ci-flow
+CI_STEPS := model-test power-sources-check ci-signoff ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -94,9 +94,10 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's own checks, the sign-off command's lock, design, bench, mutant and coverage
-checks at both levels, the pipe through global placement held to its floorplan and scan targets,
-and `signoff run --early` on both levels. It takes about 40 minutes on 15 cores.
+It runs the model's own checks, a comparison of the bump feed points in the top's stock and ECO
+configurations, the sign-off command's lock, design, bench, mutant and coverage checks at both
+levels, the pipe through global placement held to its floorplan and scan targets, and `signoff run
+--early` on both levels. It takes about 40 minutes on 15 cores.
 
     make signoff
 
