@@ -107,7 +107,10 @@ An 8x4 reference touches four consecutive rows and therefore four different bank
 edge is a multiple of 8 it needs one word in each bank, which is one read pass. Otherwise it needs two
 words in each bank, which is two passes. The three planes are read in parallel. A 4:2:0 reference
 with an odd vector component needs the 5x5 chroma block of each unit (one sample of margin on each
-side), which spans at most five chroma rows, so it still hits distinct banks among the eight.
+side), which spans at most five chroma rows, so it still hits distinct banks among the eight. The
+chroma words are counted from the first one that the gather uses. With even vector components the
+margin column is not needed, so a 4:2:0 reference aligned to 8 luma samples also takes one pass, its
+chroma word going to the second window data register of each chroma bank.
 
 Two cases do not fit one contiguous 8x4 reference:
 
@@ -131,6 +134,10 @@ waits until the producing pair leaves P8, then takes the word forwarded from P8 
 write-combining buffer into its P4 registers. The result is the window as if every earlier pair had
 been written. A reference into the pair being rebuilt sees the older content and does not wait, so a
 pair never waits for its own words.
+
+Each entry also keeps its pair's chroma format. A 4:2:0 pair writes its chroma at other addresses than
+a 4:4:4 pair at the same place, so after a format change a gather that reads the window waits for every
+pair of the other format still in flight, whatever its footprint.
 
 The scoreboard only decides whether to wait or forward. Legality is decided at P1 from geometry alone
 (inside the picture, decoded before the current CU, inside the window unless marked), so the flag never
@@ -214,7 +221,8 @@ acknowledge has come back, which is about four ``hclk`` cycles for a single tran
 
 The core's reset state is synchronized into ``hclk`` as well. While the core is in reset every
 transfer, including one already waiting for the acknowledge, ends with a two-cycle ERROR response, so a
-configuration write during a long core reset (or with ``clk`` stopped) never holds the AHB fabric.
+configuration write during a long core reset never holds the AHB fabric. Once the reset has run its
+minimum length, ``clk`` may stop while ``rst_n`` stays low, and AHB transfers then still end with ERROR.
 
 Throughput and latency
 ----------------------
@@ -388,9 +396,9 @@ handshake bit has passed its two-flop synchronizer.
 Both resets are asynchronous inputs. Each is asserted at once and released through ``ibc_reset_sync``, a
 two-flop synchronizer in its own domain. These two are the only flops with an asynchronous reset,
 because ASAP7 has no scan flop with one. Every other flop is reset synchronously or not at all where
-the datapath needs none (window registers, lanes, filter), so both clocks must run during a reset. The
-pipes take the synchronized core reset from the top. What each reset clears and its minimum length are
-given in the interface (Resets).
+the datapath needs none (window registers, lanes, filter), so both clocks must run for a reset's minimum
+length. The pipes take the synchronized core reset from the top. What each reset clears and its minimum
+length are given in the interface (Resets).
 
 Scan and clock gating
 ---------------------
@@ -706,7 +714,10 @@ of 0.544 um every 20 um over the whole die (run ``top_power_grid_first``). They 
 tracks over each pipe. The M9 straps are the top's supply pins.
 
 The top is fed from 16 um bumps on M9, each rail on a 50 um grid offset by 25 um from the other.
-Signoff reads each bump as points on the M9 straps under its pad, not as one point. The pipes' SRAMs
+Signoff reads each bump as points on the M9 straps under its pad, not as one point.
+``make bump-sources`` finds those points on the top's power grid (``scripts/bump_sources.tcl``) and
+writes them to ``signoff/ibc_top_bumps.toml``, which the stock and ECO configurations of the top both
+include. CI fails when the two configurations read different points. The pipes' SRAMs
 alone dissipate 12 x 2.0 = 24 mW in 100 x 200 um, 1.2 W/mm\ :sup:`2`, and about 1.7 W/mm\ :sup:`2` with
 the logic is assumed (estimate). With one point a bump, the design review's 2.7% at 1.6 W/mm\
 :sup:`2` scales to 2.7 x 1.7 / 1.6 = 2.87%, over the top's 2.4%, so the pad model matters. The line
@@ -839,11 +850,12 @@ their ECO databases in the same way as ``make eco-views`` does for the pipe, and
 GDS, netlist, parasitics and change report (see *Rhodolite-IBC integration notes*, Hand-off views).
 
 ``signoff/ibc_pipe_eco.toml`` and ``signoff/ibc_top_eco.toml`` include the same locked limits as the
-first sign-off. Their corners take their Liberty and extraction rules from ``build/kit_update``, and
-their ``[frozen]`` table compares the ECO layout with the first sign-off's database: ports, pins and
-their order, the outline, the placement of every cell of the start (macros and pipes included), the
-clock tree and the logic, in which only sizes, Vt, buffers and pin swaps may differ. Their own goals
-are ``cells_moved`` and ``cells_removed`` of at most 0.
+first sign-off, and the top's also includes the same bump feed points. Their corners take their
+Liberty and extraction rules from ``build/kit_update``, and their ``[frozen]`` table compares the ECO
+layout with the first sign-off's database: ports, pins and their order, the outline, the placement
+of every cell of the start (macros and pipes included), the clock tree and the logic, in which only
+sizes, Vt, buffers and pin swaps may differ. Their own goals are ``cells_moved`` and
+``cells_removed`` of at most 0.
 
 Verification
 ------------
