@@ -957,13 +957,14 @@ totals, macros included.
      - ``signoff_second_pass``
    * - ``ibc_pipe`` cells at synthesis
      - 26,000 (estimate)
-     - 41,118
-     - commit 92d1e0b
+     - 40,560
+     - commit 6d82545 (``pipe_fifth_pass``)
    * - ``ibc_pipe`` outline and utilization
      - about 100 x 200 um, 47%
      - die 109.296 x 216.54 um, 49.1% after placement, 54.5% after the clock tree (first pass); die
-       110.16 x 218.70 um, 47.4% after placement, 51.0% after the tree and repair (fourth pass)
-     - ``pipe_first_pass``, ``pipe_fourth_pass``
+       110.16 x 218.70 um, 47.4% after placement, 51.0% after the tree and repair (fourth pass);
+       47.8% after placement, 51.4% at global route (fifth pass)
+     - ``pipe_first_pass``, ``pipe_fourth_pass``, ``pipe_fifth_pass``
    * - ``ibc_top`` own cells at synthesis
      - 15,000 (estimate)
      - 39,436, macros included, 12,502 flops
@@ -979,9 +980,10 @@ totals, macros included.
        margin 20 ps, ten router iterations): +4.5 ps after the tree, -15.5 ps at global route,
        -63.7 ps in its sign-off run. Fourth pass (capacitance estimate x1.14, repair at global
        route): -0.3 ps after the tree, +7.5 ps at global route, -2.1 ps routed and in its sign-off run.
-       After the routed repair: +7.0 ps in its sign-off run
+       After the routed repair: +7.0 ps in its sign-off run. Fifth pass (RTL of commit 6d82545):
+       +17.3 ps after the tree, +10.5 ps at global route, not yet routed to its end
      - ``pipe_first_pass``, ``signoff_first_pass``, ``pipe_third_pass``, ``pipe_fourth_pass``,
-       ``signoff_pipe_repair``
+       ``signoff_pipe_repair``, ``pipe_fifth_pass``
    * - Setup WNS, ``func``, SS, ``ibc_top``
      - 0 or more
      - -216.3 ps after placement (ideal clocks), -116.7 ps after the tree (estimate, trial pipe views);

@@ -90,3 +90,26 @@ What this does not show
 Global route's estimate has no coupling, so the lanes' slew can be judged only on a routed
 extraction. Whether the strip's middle routes with fewer markers, now that the buses come down
 along the whole row and not only below the middle pipes, shows only at detailed route.
+
+Trial T53: the eighth pass on the fifth-pass pipe
+-------------------------------------------------
+
+T53 repeats trial T52b (run pipe_rebuild) on the pipe of commit 6d82545 (run pipe_fifth_pass): its abstract was written from
+that pipe's global-route database with its clock tree (``DATABASE=build/ibc_pipe/5_4_grt.odb``,
+``flow/abstract.tcl`` once per corner), and the top ran floorplan to global route in a scratch
+folder at six threads (``make BLOCK_VIEWS=abstract ibc_top-grt``), beside the pipe's detailed route.
+
+.. code-block:: text
+
+                                  T52b (rebuilt fourth pass)  T53 (fifth pass)
+   placed: setup SS / hold        +85.3 ps / -               +93.8 ps / -37.6 ps (ideal)
+   after the tree: SS setup/hold  -                          +0.6 / +10.2 ps, 2 slew misses
+   global route: overflow         0                          0
+   global route: setup SS         +8.9 ps                    +8.9 ps
+   global route: hold FF          +10.0 ps                   +10.0 ps
+   global route: slew misses      0                          0
+   instances                      67,101                     67,626
+   wirelength                     1,801,976 um               1,780,393 um
+
+The new pipe changes nothing that the top's floorplan relies on. T53 was not routed in detail,
+because the pipe's route and the top's together need more memory than the machine has.

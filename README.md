@@ -16,34 +16,38 @@ south edge, and the command and prefetch buses on M7 from the north pins down ov
 
 Closed:
 - The RTL is complete at full size and frozen, with a reference model, a self-checking testbench
-  and two Murphi models; the bench, its coverage and its mutants pass at both levels (CI). The
-  second RTL change since the freeze, which the top's placed timing called for, makes the intake's
-  readies read a copy of the buffers' occupancy (commit c9a8f84).
-- `ibc_pipe` is signed off on the stock kit: `SIGNOFF PASS` with 29 checks (run
-  `signoff_pipe_repair`, flow of commit 14d55c7), and its own targets, scan shift and four-state
-  checks pass. Its late kit update ECO passes sign-off on the updated kit (run
-  `signoff_pipe_eco_second`).
+  and two Murphi models; the bench, its coverage and its mutants pass at both levels. Since the
+  freeze the RTL has changed three times: the intake's readies read a copy of the buffers'
+  occupancy (commit c9a8f84), and the pipe counts a 4:2:0 item's chroma read passes from the first
+  word it uses and holds a gather behind any pair in flight of the other chroma format (commit
+  6d82545). The bench's 16-lane pipe (`make bench-lanes16`) holds a dependent command to 11 cycles
+  against the limit of 12.
+- The top's stock and ECO sign-off configurations read their bump feed points from one generated
+  file (`signoff/ibc_top_bumps.toml`), and CI fails when the two configurations' power settings
+  differ (`make power-sources-check`).
 
 Open:
+- `ibc_pipe` is not signed off on the current RTL. Its fourth pass, on the RTL before commit
+  6d82545, passed (`SIGNOFF PASS` with 29 checks, run `signoff_pipe_repair`, and its late kit
+  update ECO, run `signoff_pipe_eco_second`), but that layout no longer matches the RTL. The fifth
+  pass (run `pipe_fifth_pass`) lays the pipe out again: at global route setup is +10.5 ps at SS and
+  hold +10.0 ps at FF, and its detailed route had not ended when the session closed. The sign-off
+  record `runs/signoff.csv` still holds the fourth pass before its repair (setup -2.1 ps), because
+  the passing run was not recorded. The fifth pass's sign-off is to be run with `--record`.
 - `ibc_top` has no clean route. Its latest detailed route, the seventh pass's (run
   `top_seventh_pass_route`), left 1,005 markers and reads setup -24.9 ps at SS and hold -18.3 ps
   at FF, with slew misses on lanes that lie on adjacent M7 tracks; its routed repair did not
   converge (run `top_seventh_pass_repair_third`). The eighth pass spaces the lanes on M7 and
-  spreads the shared buses over all four pipes; at global route it has no overflow, +5.8 ps of
-  setup at SS and no slew misses (run `top_eighth_pass_trials`), and it has not been routed in
-  detail.
-- The build results of every earlier run were lost with their machine. The pipe was rebuilt from
-  the committed files (run `pipe_rebuild`): placement to route repeat the recorded run exactly,
-  and the routed repair ends with 0 markers, setup +6.4 ps at SS and hold +1.8 ps at FF on the
-  flow's extraction, slightly apart from the recorded +6.1 ps and +1.1 ps. The rebuilt pipe has
-  not been signed off again, and the top has not been rebuilt on it.
+  spreads the shared buses over all four pipes. At global route it has no overflow, +8.9 ps of
+  setup at SS and no slew misses on the fifth-pass pipe's abstract (trial T53, run
+  `top_eighth_pass_trials`), and it has not been routed in detail.
 - An early top run on `make BLOCK_VIEWS=abstract` takes the placed pipe's Liberty, which has
-  ideal clocks and none of the pipe's internal latency: the eighth pass on it balanced the tree
-  against the wrong insertion and overflowed at global route (run `top_eighth_pass_trials`, see
-  `runs.csv`, T52). An abstract written from the pipe's clock-tree database (T52b) matched T51.
+  ideal clocks and none of the pipe's internal latency, and misleads the top's tree (trial T52 in
+  `runs.csv`). An abstract written from the pipe's clock-tree database (`DATABASE=... flow/abstract.tcl`)
+  matches the top's own runs at global route (T52b, T53).
 - Everything that reads the top's final database waits on it: the top's sign-off, flat timing
-  across both levels, the top's late kit update ECO, the hand-off views of the top and release
-  1.0.
+  across both levels, both levels' late kit update ECO on the new layouts, the hand-off views and
+  release 1.0.
 
 Each figure names the run that made it; the runs and their records are in `runs/`, and every miss
 stands in `signoff/pending`. The sections below give the targets, how to build, and the open
@@ -54,10 +58,10 @@ items with their history.
 | Target | Limit | Measured | Run or commit |
 |---|---|---|---|
 | CTU cycles, sustained workload (`bench_ctu_cycles`) | 384 | 341 (681 raw at LANES 8) | bench, workload run |
-| Command to samples (`bench_cmd_latency`) | 12 | 9 (17 raw at LANES 8) | bench, latency run, commit b008490 |
-| Pipe cells | 26,000 planned, 52,000 ceiling | 41,118 | flow synthesis, commit 92d1e0b |
+| Command to samples (`bench_cmd_latency`) | 12 | 9 (17 raw at LANES 8); 11 for a dependent CU at LANES 16 | bench, latency run; `make bench-lanes16`, commit e38e794 |
+| Pipe cells | 26,000 planned, 52,000 ceiling | 40,560 | flow synthesis, commit 6d82545 (`pipe_fifth_pass`) |
 | Top's own cells | 15,000 planned, 30,000 ceiling | 39,436, macros included | flow synthesis, commit 561a055 |
-| Pipe utilization | 47% | 47.4% placed, 51.0% after the tree and repair | `pipe_fourth_pass` |
+| Pipe utilization | 47% | 47.8% placed, 51.4% at global route | `pipe_fifth_pass` |
 | Pipe outline | at most 24,100 um2 | 110.16 x 218.70 um, 24,092 um2 | `pipe_fourth_pass` |
 | Top outline | at most 155,000 um2 | 526.608 x 263.520 um, 138,773 um2 | `top_third_pass` |
 | Top channels | at most 12 um | 10.8 um | `top_second_pass` (targets on the final database) |
@@ -65,14 +69,14 @@ items with their history.
 | SLVT share | at most 35% | pipe 7.7% routed, top 2.8% routed | `pipe_fourth_pass_repair`, `top_third_pass` |
 | Scan chains | at most 800 flops | pipe 12 x 702, top 16 chains of at most 779 on clk, 1 x 78 on hclk | `pipe_fourth_pass_repair`, `top_third_pass` (targets on the final databases) |
 | Placed setup at SS, pipe | about -47 ps | -29.5 ps (ideal clocks) | `pipe_first_pass` run 2 |
-| Setup and hold at SS after the tree, pipe | 0 | -0.3 ps and +11.8 ps; +7.5 ps and +11.6 ps at global route | `pipe_fourth_pass` |
+| Setup and hold at SS after the tree, pipe | 0 | +17.3 ps and +11.1 ps; +10.5 ps and +10.8 ps at global route | `pipe_fifth_pass` |
 | Placed setup at SS, top | about -47 ps | -35.5 ps (ideal clocks, routed first-pass pipe's views); -17.1 ps after the tree | `top_third_pass`, commit e1d9da5 |
-| Line and branch coverage | 90% | top 99.75% and 99.28%, pipe 100% and 100% | CI trial on commit 4f5e46b |
-| Mutants caught, all and control | 85% and 70% | top 90% and 85%, pipe 93.3% and 70% | CI trial on commit 4f5e46b |
-| Setup and hold after routing, pipe (sign-off) | 0 | +7.0 ps at SS, +1.1 ps at FF | `signoff_pipe_repair`, flow of commit 14d55c7 |
-| Static IR drop, pipe | 0.6% | VDD 0.53%, VSS 0.56% | `signoff_pipe_repair` |
-| Clock-pin slew at TT, pipe | 60 ps | 33.8 ps | `signoff_pipe_repair` |
-| Routing, DRC, LVS, pipe | clean | clean | `signoff_pipe_repair` |
+| Line and branch coverage | 90% | top 99.75% and 99.28%, pipe 100% and 100% | sign-off command on commit e38e794 |
+| Mutants caught, all and control | 85% and 70% | top 86.7% and 80%, pipe 93.3% and 70% | sign-off command on commit e38e794 |
+| Setup and hold after routing, pipe (sign-off) | 0 | +7.0 ps at SS, +1.1 ps at FF, fourth pass on the RTL before commit 6d82545 | `signoff_pipe_repair`, flow of commit 14d55c7 |
+| Static IR drop, pipe | 0.6% | VDD 0.53%, VSS 0.56%, fourth pass | `signoff_pipe_repair` |
+| Clock-pin slew at TT, pipe | 60 ps | 33.8 ps, fourth pass | `signoff_pipe_repair` |
+| Routing, DRC, LVS, pipe | clean | clean on the fourth pass; the fifth pass not yet routed | `signoff_pipe_repair`, `pipe_fifth_pass` |
 | Power, pipe at TT | none set | 76.3 mW (60.1 mW in the banks) | `signoff_first_pass` |
 | Setup and hold after routing, top (sign-off) | 0 | -24.9 ps at SS, -18.3 ps at FF, the seventh pass's route without its repair | `signoff_top_seventh_route` (probe) |
 | Routing, DRC, LVS, top | clean | 1,005 router markers after twelve iterations; 233 DRC markers on 324 of 1,620 windows; 125 shorts | `top_seventh_pass_route`, `signoff_top_seventh_route` (probe) |
@@ -96,8 +100,10 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model's own checks, a comparison of the bump feed points in the top's stock and ECO
 configurations, the sign-off command's lock, design, bench, mutant and coverage checks at both
-levels, the pipe through global placement held to its floorplan and scan targets, and `signoff run
---early` on both levels. It takes about 40 minutes on 15 cores.
+levels, the bench's 16-lane pipe in Verilator (`make bench-lanes16`, whose tests the sign-off
+command can't run because its pipe-level netlists have no LANES parameter), the pipe through global
+placement held to its floorplan and scan targets, and `signoff run --early` on both levels. It takes
+about 40 minutes on 15 cores.
 
     make signoff
 
@@ -129,11 +135,11 @@ checks.
 
 ## Open items
 
-- The pipe's GDS is its fourth pass after the routed repair (runs `pipe_fourth_pass` and
+- Until commit 6d82545 the pipe's GDS was its fourth pass after the routed repair (runs `pipe_fourth_pass` and
   `pipe_fourth_pass_repair`), signed off (`signoff_pipe_repair`). The repair mends what the route
   leaves by the smallest changes (Vt swaps, a few buffers and delay cells, clock cells moved towards
   the straps) and lays only the changed nets and the route's markers again; its route converged in
-  65 minutes. Its hold margin at FF is 1.1 ps, less than the 4 to 6 ps by which hold inside a block
+  65 minutes. Its hold margin at FF was 1.1 ps, less than the 4 to 6 ps by which hold inside a block
   has read worse in flat timing at the top, so flat timing may call for more.
 - The flow's routed figures equal sign-off's: every routed report reads its parasitics at each
   corner.
