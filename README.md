@@ -102,8 +102,8 @@ It runs the model's own checks, a comparison of the bump feed points in the top'
 configurations, the sign-off command's lock, design, bench, mutant and coverage checks at both
 levels, the bench's 16-lane pipe in Verilator (`make bench-lanes16`, whose tests the sign-off
 command can't run because its pipe-level netlists have no LANES parameter), the pipe through global
-placement held to its floorplan and scan targets, and `signoff run --early` on both levels. It takes
-about 40 minutes on 15 cores.
+placement held to its floorplan and scan targets, and `signoff run --early` on both levels. A
+trial of commit e38e794 from a clean clone took 49 minutes on 15 cores, beside a detailed route.
 
     make signoff
 
