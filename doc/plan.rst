@@ -981,7 +981,7 @@ totals, macros included.
        -63.7 ps in its sign-off run. Fourth pass (capacitance estimate x1.14, repair at global
        route): -0.3 ps after the tree, +7.5 ps at global route, -2.1 ps routed and in its sign-off run.
        After the routed repair: +7.0 ps in its sign-off run. Fifth pass (RTL of commit 6d82545):
-       +17.3 ps after the tree, +10.5 ps at global route, not yet routed to its end
+       +17.3 ps after the tree, +10.5 ps at global route, -30.3 ps routed before its repair
      - ``pipe_first_pass``, ``signoff_first_pass``, ``pipe_third_pass``, ``pipe_fourth_pass``,
        ``signoff_pipe_repair``, ``pipe_fifth_pass``
    * - Setup WNS, ``func``, SS, ``ibc_top``

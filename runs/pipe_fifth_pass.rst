@@ -58,15 +58,23 @@ Layout
    global route, SS setup / hold      +7.5 / +11.6 ps                   +10.5 / +10.8 ps
    global route, FF hold              +10.0 ps                          +10.0 ps
    global route, cells                7,625.0 um2 51.0%                 7,682.1 um2 51.4%
-   route markers by iteration         32,170 8,877 6,985 1,232 339 ...  31,691 8,123 7,054 ...
+   route markers by iteration         32,170 8,877 6,985 1,232 339      31,691 8,123 7,054 974 268
+                                      176 86 43 27 19                   91 46 41 41 1
+   routed, own extraction, SS         setup -2.1 ps                     setup -30.3 ps (TNS -191.1), hold +7.0
+   routed, own extraction, FF         hold -1.7 ps                      hold -2.3 ps (TNS -4.5)
+   routed, slew misses                -                                 42
 
-On this machine an iteration of the detailed route takes about 2.3 times as long as on the one that
+On this machine an iteration of the detailed route took about 2.3 times as long as on the one that
 ran the fourth pass (45, 61 and 53 minutes for the first three at eight threads, against 19, 26 and
-24), with no other load on the cores that would explain it.
+24), with no other load on the cores that would explain it. The route took 4 hours 23 minutes,
+peak 19.7 GB. Its worst setup paths start at the plan's slot register ``u_plan.slot[0][4]`` and end
+in the rotator's chroma registers (-30.3, -20.9 and -19.8 ps), the class of path that the routed
+repair of the fourth pass mended.
 
 Not done
 --------
 
-The route, routed repair, final stage, views and sign-off of this layout have not run to their end,
+The routed repair started at 02:55 and was ended with the session, so the final stage, views and
+sign-off of this layout have not run,
 so the pipe on the current RTL is not signed off, and the sign-off record (``runs/signoff.csv``)
 still holds the fourth pass before its repair. The top has not been built on this pipe.

@@ -123,5 +123,5 @@ top_eighth_pass_T51,ibc_top,grt,5.8,0.0,10.0,0,,9725.3,"scratch folder, one thre
 top_eighth_pass_T52,ibc_top,grt,-303.4,-47638.8,-23.6,63,,10991.5,"eighth pass (flow of commit b8ec5dc) in a scratch folder at six threads on the abstract of the placed pipe (make BLOCK_VIEWS=abstract), whose Liberty has ideal clocks and so none of the pipe's internal latency: the tree balanced the pipes' clock pins against the wrong insertion, 83,437 instances against 67,239, global route left 63 regions with overflow; rejected as a basis and stopped at the start of detailed route"
 top_eighth_pass_T52b,ibc_top,grt,8.9,0.0,10.0,0,,9772.8,"as T52 on an abstract written from the rebuilt pipe's global-route database with its clock tree (DATABASE, propagated clocks, placement estimate): placed setup +85.3 ps and 8 slew misses (T51 +89.4 ps and 9), no overflow, setup +8.9 ps at SS, hold +10.0 ps at FF, no slew misses, 67,101 instances; then detailed route at six threads from 10:10: 54,925 markers after the first iteration (seventh pass 43,803), ended for memory by the kernel at 23.2 GB in the second, beside the pipe's repair; no route figures"
 pipe_rebuild,ibc_pipe,final,6.4,0.0,1.8,,0,7625.0,"make ibc_pipe-views from an empty build folder on a new machine (flow of commit 4764f1f): placement to route repeat pipe_fourth_pass exactly (19 markers after ten iterations); the routed repair's route differs slightly (2,453 markers after its first iteration against 2,458) and ends with 0 markers, setup +6.4 ps at SS and hold +1.8 ps at FF on the flow's extraction; not yet signed off"
-pipe_fifth_pass,ibc_pipe,route,10.5,0.0,10.8,,,7682.1,"make ibc_pipe-views from an empty build folder (RTL of commit 6d82545, flow as in pipe_rebuild), eight threads: 40,560 cells from synthesis; placed 47.8%; after the tree +17.3 ps setup and +11.1 ps hold at SS; global route +10.5 ps setup and +10.8 ps hold at SS, +10.0 ps hold at FF, 51.4%; detailed route 31,691, 8,123 and 7,054 markers after its first three iterations (45, 61 and 53 minutes, about 2.3 times the fourth pass's); figures are global route's"
 top_eighth_pass_T53,ibc_top,grt,8.9,0.0,10.0,0,,9829.7,"eighth pass in a scratch folder at six threads on an abstract from pipe_fifth_pass's global-route database with its clock tree: placed +93.8 ps; after the tree +0.6 ps and 2 slew misses; global route no overflow, setup +8.9 ps at SS, hold +10.0 ps at FF, no slew misses, 67,626 instances, wirelength 1,780,393 um; not routed in detail"
+pipe_fifth_pass,ibc_pipe,route,-30.3,-191.1,-2.3,,1,7682.1,"make ibc_pipe-views from an empty build folder (RTL of commit 6d82545, flow as in pipe_rebuild), eight threads: 40,560 cells from synthesis; placed 47.8%; after the tree +17.3 ps setup and +11.1 ps hold at SS; global route +10.5 ps setup and +10.8 ps hold at SS, +10.0 ps hold at FF, 51.4%; detailed route 31,691 markers after its first iteration and 1 after its tenth, 4 h 23 min (iterations about 2.3 times the fourth pass's), routed extraction setup -30.3 ps at SS (plan slot register into the rotator), hold -2.3 ps at FF, 42 slew misses; routed repair ended with the session"

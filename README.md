@@ -31,7 +31,7 @@ Open:
   6d82545, passed (`SIGNOFF PASS` with 29 checks, run `signoff_pipe_repair`, and its late kit
   update ECO, run `signoff_pipe_eco_second`), but that layout no longer matches the RTL. The fifth
   pass (run `pipe_fifth_pass`) lays the pipe out again: at global route setup is +10.5 ps at SS and
-  hold +10.0 ps at FF, and its detailed route had not ended when the session closed. The sign-off
+  hold +10.0 ps at FF; its detailed route left 1 marker and reads setup -30.3 ps at SS and hold -2.3 ps at FF on its own extraction, and its routed repair was ended with the session. The sign-off
   record `runs/signoff.csv` still holds the fourth pass before its repair (setup -2.1 ps), because
   the passing run was not recorded. The fifth pass's sign-off is to be run with `--record`.
 - `ibc_top` has no clean route. Its latest detailed route, the seventh pass's (run
@@ -76,7 +76,7 @@ items with their history.
 | Setup and hold after routing, pipe (sign-off) | 0 | +7.0 ps at SS, +1.1 ps at FF, fourth pass on the RTL before commit 6d82545 | `signoff_pipe_repair`, flow of commit 14d55c7 |
 | Static IR drop, pipe | 0.6% | VDD 0.53%, VSS 0.56%, fourth pass | `signoff_pipe_repair` |
 | Clock-pin slew at TT, pipe | 60 ps | 33.8 ps, fourth pass | `signoff_pipe_repair` |
-| Routing, DRC, LVS, pipe | clean | clean on the fourth pass; the fifth pass not yet routed | `signoff_pipe_repair`, `pipe_fifth_pass` |
+| Routing, DRC, LVS, pipe | clean | clean on the fourth pass; the fifth pass routed with 1 marker before its repair | `signoff_pipe_repair`, `pipe_fifth_pass` |
 | Power, pipe at TT | none set | 76.3 mW (60.1 mW in the banks) | `signoff_first_pass` |
 | Setup and hold after routing, top (sign-off) | 0 | -24.9 ps at SS, -18.3 ps at FF, the seventh pass's route without its repair | `signoff_top_seventh_route` (probe) |
 | Routing, DRC, LVS, top | clean | 1,005 router markers after twelve iterations; 233 DRC markers on 324 of 1,620 windows; 125 shorts | `top_seventh_pass_route`, `signoff_top_seventh_route` (probe) |
