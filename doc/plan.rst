@@ -879,25 +879,61 @@ out, because they replace ``ibc_pipe`` by netlists and mutants that take no para
 are a CI step of their own.
 
 On commit 3a00eb3 the bench passes at both levels in signoff's bench check, line coverage at the top
-is 99.73% and branch coverage 99.21%, and the top's mutant run catches 28 of 30 mutants and 16 of 20
-on control logic. The surviving mutants are open:
+is 99.73% and branch coverage 99.21%. On commit 0a21523 the mutant check alone
+(``signoff run --only mutants``) catches 27 of 30 mutants and 16 of 20 on control logic at the top
+(run ``mutants_survivors_top``), and 28 of 30 and 14 of 20 at the pipe (run
+``mutants_survivors_pipe``), where control logic sits exactly at its bar. We looked for a test that
+follows the interface for each survivor and found none, for the reasons below. Each reason comes
+from reading the RTL and from the bench's twelve runs repeated with the mutant on. Where a formal run
+backs it, that run was made in a scratch folder and is not part of the project, so the reasons are
+arguments and the survivors stay open.
 
 .. list-table::
    :header-rows: 1
 
-   * - Where
+   * - Level, number
      - Mutation
-   * - Flag merge
-     - ``!found`` stuck at 1 in the search for the next record. It changes only which pipe's record
-       goes first, an order the interface leaves free
-   * - Write combining
-     - ``half`` stuck at 1 in the select of a pair's quarter write
-   * - Scoreboard
-     - ``luma_hit`` stuck at 0, and bit 1 of entry 2's count stuck at 0
-   * - Scoreboard
-     - ``chroma_hit`` stuck at 1
-   * - Gather plan
-     - ``hold`` stuck at 0 where ``claim_pass`` advances
+     - Why no test of the interface sees it
+   * - Top 18
+     - Flag merge: ``!found`` stuck at 1
+     - Only the order of records across pipes changes, which the interface leaves free, and a record
+       is still taken in every cycle that any pipe offers one
+   * - Top 19
+     - Pipe 0's ``busy`` takes ``cmd_ready`` inverted
+     - Not studied. ``busy`` reaches the outputs only through STATUS, after the AHB crossing
+   * - Top 23
+     - Write combining: ``half`` stuck at 1 in a quarter write
+     - It adds a write of a pair's first beat that its second beat overwrites in the next cycle, and
+       an entry is forwarded or written to a bank only when complete
+   * - Top 99, 100
+     - Scoreboard entry 2: bit 1 of its count stuck at 0, ``luma_hit`` stuck at 0
+     - Entry 2 is never allocated at 8 lanes. An entry is held for at most 7 cycles and finished
+       pairs come at least 3 and then 4 cycles apart, so entry 0 is free before a third pair
+       arrives. A probe counted no use of entry 2 in the twelve runs or in dense dependent cases
+   * - Top 101
+     - Gather plan: ``hold`` stuck at 0 where ``claim_pass`` advances
+     - The register it lets through on a hold already holds the same value whenever it is used
+   * - Top 107, pipe 107
+     - Scoreboard ``chroma_hit`` stuck at 1 (top); write-combining backlog stuck at 0 (pipe)
+     - The first only makes a 4:4:4 item wait longer: 18 cycles against 17 right behind (limit 24
+       raw), 342 against 341 scaled cycles for the worst CTU (limit 384). The second changes
+       nothing, since the buffer never holds two complete entries at once
+   * - Pipe 11, 30
+     - Write combining: bits of the next-entry count stuck at 0
+     - Number 11 picks an entry that is never complete when it is read. Number 30 forces some
+       write-backs earlier: 18 cycles against 17 right behind, worst CTU 337 against 341
+   * - Pipe 102, 106, 109
+     - Reconstruction: a sample group's bytes also written on a unit's first beat
+     - The second beat rewrites those bytes before the unit is offered, so ``smp_data`` differs
+       only while ``smp_valid`` is low
+   * - Pipe 105
+     - Plan: ``pending_late`` stuck at 1
+     - Write-backs go ahead of a new item: order and data are unchanged, latency right behind 18
+       cycles against 17, worst CTU 342 against 341
+   * - Pipe 114
+     - Plan: the last lane slot left out of ``lane_free``
+     - At 8 lanes that slot is valid only together with the two slots before it, which are checked.
+       At 16 lanes the term is needed, and the 16-lane runs sit outside the sign-off's mutant check
 
 Yosys's read_slang lost every byte after the first when a blocking assignment in a loop had a
 variable index on its left-hand side, so the sample assembly in reconstruction uses constant

@@ -125,3 +125,5 @@ top_eighth_pass_T52b,ibc_top,grt,8.9,0.0,10.0,0,,9772.8,"as T52 on an abstract w
 pipe_rebuild,ibc_pipe,final,6.4,0.0,1.8,,0,7625.0,"make ibc_pipe-views from an empty build folder on a new machine (flow of commit 4764f1f): placement to route repeat pipe_fourth_pass exactly (19 markers after ten iterations); the routed repair's route differs slightly (2,453 markers after its first iteration against 2,458) and ends with 0 markers, setup +6.4 ps at SS and hold +1.8 ps at FF on the flow's extraction; not yet signed off"
 top_eighth_pass_T53,ibc_top,grt,8.9,0.0,10.0,0,,9829.7,"eighth pass in a scratch folder at six threads on an abstract from pipe_fifth_pass's global-route database with its clock tree: placed +93.8 ps; after the tree +0.6 ps and 2 slew misses; global route no overflow, setup +8.9 ps at SS, hold +10.0 ps at FF, no slew misses, 67,626 instances, wirelength 1,780,393 um; not routed in detail"
 pipe_fifth_pass,ibc_pipe,route,-30.3,-191.1,-2.3,,1,7682.1,"make ibc_pipe-views from an empty build folder (RTL of commit 6d82545, flow as in pipe_rebuild), eight threads: 40,560 cells from synthesis; placed 47.8%; after the tree +17.3 ps setup and +11.1 ps hold at SS; global route +10.5 ps setup and +10.8 ps hold at SS, +10.0 ps hold at FF, 51.4%; detailed route 31,691 markers after its first iteration and 1 after its tenth, 4 h 23 min (iterations about 2.3 times the fourth pass's), routed extraction setup -30.3 ps at SS (plan slot register into the rotator), hold -2.3 ps at FF, 42 slew misses; routed repair ended with the session"
+mutants_survivors_top,ibc_top,mutants,,,,,,,"signoff run signoff/ibc_top.toml --only mutants -j 2 on commit 0a21523: PASS, 27 of 30 caught and 16 of 20 on control logic; survivors 18, 19, 23, 99, 100, 101, 107 (reasons in the plan's bench section); 2,430 s"
+mutants_survivors_pipe,ibc_pipe,mutants,,,,,,,"signoff run signoff/ibc_pipe.toml --only mutants -j 2 on commit 0a21523: PASS, 28 of 30 caught and 14 of 20 on control logic (at the bar); survivors 11, 30, 102, 105, 106, 107, 109, 114 (reasons in the plan's bench section); 955 s"
