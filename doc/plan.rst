@@ -1017,9 +1017,10 @@ totals, macros included.
        -63.7 ps in its sign-off run. Fourth pass (capacitance estimate x1.14, repair at global
        route): -0.3 ps after the tree, +7.5 ps at global route, -2.1 ps routed and in its sign-off run.
        After the routed repair: +7.0 ps in its sign-off run. Fifth pass (RTL of commit 6d82545):
-       +17.3 ps after the tree, +10.5 ps at global route, -30.3 ps routed before its repair
+       +17.3 ps after the tree, +10.5 ps at global route, -30.3 ps routed before its repair,
+       +7.6 ps after the routed repair and in its sign-off run
      - ``pipe_first_pass``, ``signoff_first_pass``, ``pipe_third_pass``, ``pipe_fourth_pass``,
-       ``signoff_pipe_repair``, ``pipe_fifth_pass``
+       ``signoff_pipe_repair``, ``pipe_fifth_pass``, ``signoff_pipe_fifth_pass``
    * - Setup WNS, ``func``, SS, ``ibc_top``
      - 0 or more
      - -216.3 ps after placement (ideal clocks), -116.7 ps after the tree (estimate, trial pipe views);
@@ -1038,16 +1039,17 @@ totals, macros included.
    * - Clock-pin slew at registers and macros, typical
      - 60 ps at most
      - pipe 40.4 ps, top 239.6 ps (second pass), 242.2 ps (third pass) (sign-off runs); pipe's
-       fourth pass 98.5 ps at 2 pins, 33.8 ps after the routed repair
+       fourth pass 98.5 ps at 2 pins, 33.8 ps after the routed repair; pipe's fifth pass 45.7 ps
      - ``signoff_first_pass``, ``signoff_second_pass``, ``signoff_third_pass``,
-       ``signoff_pipe_repair``
+       ``signoff_pipe_repair``, ``signoff_pipe_fifth_pass``
    * - Hold WNS, FF, both levels
      - 0 or more
      - pipe -8.6 ps, top -78.1 ps, both on scan links (sign-off runs); flat -78.1 ps. Third pass of
        the top: -111.2 ps on the inputs of the registers beside the north pins; flat -123.6 ps.
-       Pipe's fourth pass: -1.7 ps at FF (6 endpoints), +1.1 ps after the routed repair
+       Pipe's fourth pass: -1.7 ps at FF (6 endpoints), +1.1 ps after the routed repair. Pipe's
+       fifth pass: -2.3 ps routed, +1.6 ps after the routed repair
      - ``signoff_first_pass``, ``signoff_second_pass``, ``signoff_third_pass``,
-       ``signoff_pipe_repair``
+       ``signoff_pipe_repair``, ``pipe_fifth_pass``, ``signoff_pipe_fifth_pass``
    * - ``FIGURE ctu_cycles`` (``workload``)
      - 384 at most
      - 341 (681 raw)

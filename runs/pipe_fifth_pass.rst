@@ -71,10 +71,102 @@ peak 19.7 GB. Its worst setup paths start at the plan's slot register ``u_plan.s
 in the rotator's chroma registers (-30.3, -20.9 and -19.8 ps), the class of path that the routed
 repair of the fourth pass mended.
 
+Routed repair
+-------------
+
+``make ibc_pipe-views`` redid the routed repair, the final stage and the views from the saved route,
+at eight threads, from 04:00 (run pipe_fifth_pass_repair). The repair is the fourth pass's
+(run pipe_fourth_pass_repair) without a change. Setup needed 140 Vt swaps before the route,
+against 56 in the fourth pass, because the worst paths, from the plan's slot register into the
+rotator, were 28 ps further off.
+
+.. code-block:: text
+
+   after Vt repair      slow     setup WNS     6.3 TNS       0.0  hold WNS     6.6 TNS      0.0
+   after the changes    fast     setup WNS   101.8 TNS       0.0  hold WNS    -1.2 TNS     -1.2
+   repair: 23 cells added, 40 moved or resized, 140 Vt swaps; wires of 77 changed nets and of 1 nets in the route's markers taken out
+   nets without wires before the route: 101
+   routing violations after repair: 0
+   repair routed        slow     setup WNS    -3.2 TNS      -7.6  hold WNS     9.9 TNS      0.0
+   repair routed        fast     setup WNS    91.8 TNS       0.0  hold WNS    -8.7 TNS    -11.1
+   last Vt repair for setup: 55 swaps
+   hold Vt swap: place10254 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   hold Vt swap: clkbuf_macro_g_port_5__u_port_u_bank_u_ram BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_SL
+   hold Vt swap: delaybuf_23_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+
+The repair's route went from 2,384 markers to none in eight iterations (2,384, 1,820, 1,798, 106,
+12, 7, 7, 0), in 2 h 30 min, peak 20.7 GB. Its first two iterations took 40 and 41 minutes, 2.5
+times the fourth pass's.
+
+After the three hold swaps the repair's own session read setup at -1,116.6 ps at SS. That figure is
+the timer's, not the layout's. The timer of the kit-update ECO's session went wrong the same way
+after its swaps (run pipe_kit_update_eco), and the final stage, in a fresh session on the
+database that the repair wrote, reads:
+
+.. code-block:: text
+
+   final (fresh session)   slow     setup WNS     7.6  TNS        0.0  hold WNS     9.2  hold TNS      0.0
+   final (fresh session)   fast     setup WNS    91.5  TNS        0.0  hold WNS     1.6  hold TNS      0.0
+
+The flow's report counts 41 pins over the Liberty's own slew limits. Sign-off judges slew at 320 ps
+and passes electrical (below).
+
+.. image:: ibc_pipe_fifth_pass.png
+
+The picture is of the final database, with cells coloured by unit (``flow/image.tcl``).
+
+Sign-off
+--------
+
+``signoff run signoff/ibc_pipe.toml -j 6 --record`` on the final database, from 07:34 (run
+signoff_pipe_fifth_pass), with the pipe's pending rows taken out beforehand:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 637 s
+   PASS  electrical   13 of 13 items passed, 634 s
+   PASS  ir           2 of 2 items passed, 2007 s
+   PASS  clocks       10 of 10 items passed, 2450 s
+   PASS  mutants      2 of 2 items passed, 2546 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ibc_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass (signoff_pipe_repair)
+     - Fifth pass (signoff_pipe_fifth_pass)
+   * - Setup at SS
+     - +7.0 ps
+     - +7.6 ps (plan queue into the filter's luma register)
+   * - Hold at FF
+     - +1.1 ps
+     - +1.6 ps
+   * - Static drop, VDD and VSS (limit 0.6%)
+     - 0.53%, 0.56%
+     - 0.53%, 0.56%
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 33.8 ps
+     - 45.7 ps
+   * - Port-register skew at SS (limit 47.15 ps)
+     - 46.99 ps
+     - 35.6 ps
+   * - Worst slew at SS (limit 320 ps)
+     -
+     - 266.4 ps
+   * - Cell area, wire length
+     - 7,524 um2
+     - 7,580 um2, 488,636 um
+   * - Power at TT, workload
+     -
+     - 77.0 mW (60.1 mW in the banks)
+
+The record ``runs/signoff.csv`` now holds this run for ``ibc_pipe``.
+
 Not done
 --------
 
-The routed repair started at 02:55 and was ended with the session, so the final stage, views and
-sign-off of this layout have not run,
-so the pipe on the current RTL is not signed off, and the sign-off record (``runs/signoff.csv``)
-still holds the fourth pass before its repair. The top has not been built on this pipe.
+The late kit update's ECO has not run on this layout: at about 2.3 times the fourth pass's route
+times it needs about three hours, more than was left before landing. The top has been taken to
+global route on this pipe's views and has not been routed.

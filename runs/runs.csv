@@ -127,3 +127,5 @@ top_eighth_pass_T53,ibc_top,grt,8.9,0.0,10.0,0,,9829.7,"eighth pass in a scratch
 pipe_fifth_pass,ibc_pipe,route,-30.3,-191.1,-2.3,,1,7682.1,"make ibc_pipe-views from an empty build folder (RTL of commit 6d82545, flow as in pipe_rebuild), eight threads: 40,560 cells from synthesis; placed 47.8%; after the tree +17.3 ps setup and +11.1 ps hold at SS; global route +10.5 ps setup and +10.8 ps hold at SS, +10.0 ps hold at FF, 51.4%; detailed route 31,691 markers after its first iteration and 1 after its tenth, 4 h 23 min (iterations about 2.3 times the fourth pass's), routed extraction setup -30.3 ps at SS (plan slot register into the rotator), hold -2.3 ps at FF, 42 slew misses; routed repair ended with the session"
 mutants_survivors_top,ibc_top,mutants,,,,,,,"signoff run signoff/ibc_top.toml --only mutants -j 2 on commit 0a21523: PASS, 27 of 30 caught and 16 of 20 on control logic; survivors 18, 19, 23, 99, 100, 101, 107 (reasons in the plan's bench section); 2,430 s"
 mutants_survivors_pipe,ibc_pipe,mutants,,,,,,,"signoff run signoff/ibc_pipe.toml --only mutants -j 2 on commit 0a21523: PASS, 28 of 30 caught and 14 of 20 on control logic (at the bar); survivors 11, 30, 102, 105, 106, 107, 109, 114 (reasons in the plan's bench section); 955 s"
+pipe_fifth_pass_repair,ibc_pipe,final,7.6,0.0,1.6,,0,7580.4,"make ibc_pipe-views from the fifth pass's route (flow as in pipe_rebuild), eight threads, from 04:00: 140 Vt swaps before the route, 23 cells added, 40 moved or resized; repair route 2,384 markers to 0 in eight iterations, 2 h 30 min, peak 20.7 GB; 55 Vt swaps for setup and 3 for hold on its extraction; final stage in a fresh session setup +7.6 ps at SS, hold +1.6 ps at FF (the repair's own session read -1,116.6 ps after the hold swaps, a timer fault)"
+signoff_pipe_fifth_pass,ibc_pipe,signoff,7.6,0.0,1.6,,0,7580.4,"signoff run signoff/ibc_pipe.toml -j 6 --record on pipe_fifth_pass_repair, from 07:34: SIGNOFF PASS, 28 passed; static drop VDD 0.53% and VSS 0.56%, clock-pin slew 45.7 ps at TT, port skew 35.6 ps at SS, worst slew 266.4 ps, 77.0 mW at TT; runs/signoff.csv renewed"

@@ -1,18 +1,18 @@
 name,figure,value
 ibc_pipe,bench_cmd_latency,9
 ibc_pipe,bench_ctu_cycles,341
-ibc_pipe,cell_area_um2,7522
+ibc_pipe,cell_area_um2,7580.45
 ibc_pipe,core_area_um2,23386.3
 ibc_pipe,die_area_um2,24092
 ibc_pipe,excepted_endpoints,0
 ibc_pipe,exceptions,2
-ibc_pipe,hold_slack_ns,-0.002029
+ibc_pipe,hold_slack_ns,0.001599
 ibc_pipe,period_ns,0.943
-ibc_pipe,power_mw,76.7583
-ibc_pipe,setup_slack_ns,-0.002067
-ibc_pipe,synth_cells,41106
-ibc_pipe,timed_endpoints,36938
-ibc_pipe,wire_length_um,480448
+ibc_pipe,power_mw,77.014
+ibc_pipe,setup_slack_ns,0.007589
+ibc_pipe,synth_cells,40548
+ibc_pipe,timed_endpoints,36946
+ibc_pipe,wire_length_um,488636
 ibc_pipe_eco,bench_cmd_latency,9
 ibc_pipe_eco,bench_ctu_cycles,341
 ibc_pipe_eco,cell_area_um2,7524.13

@@ -22,18 +22,14 @@ Closed:
   word it uses and holds a gather behind any pair in flight of the other chroma format (commit
   6d82545). The bench's 16-lane pipe (`make bench-lanes16`) holds a dependent command to 11 cycles
   against the limit of 12.
+- `ibc_pipe` is signed off on the current RTL: `SIGNOFF PASS` with 28 checks (run
+  `signoff_pipe_fifth_pass`, recorded in `runs/signoff.csv`) on its fifth pass (runs
+  `pipe_fifth_pass`, `pipe_fifth_pass_repair`), with setup +7.6 ps at SS and hold +1.6 ps at FF.
 - The top's stock and ECO sign-off configurations read their bump feed points from one generated
   file (`signoff/ibc_top_bumps.toml`), and CI fails when the two configurations' power settings
   differ (`make power-sources-check`).
 
 Open:
-- `ibc_pipe` is not signed off on the current RTL. Its fourth pass, on the RTL before commit
-  6d82545, passed (`SIGNOFF PASS` with 29 checks, run `signoff_pipe_repair`, and its late kit
-  update ECO, run `signoff_pipe_eco_second`), but that layout no longer matches the RTL. The fifth
-  pass (run `pipe_fifth_pass`) lays the pipe out again: at global route setup is +10.5 ps at SS and
-  hold +10.0 ps at FF; its detailed route left 1 marker and reads setup -30.3 ps at SS and hold -2.3 ps at FF on its own extraction, and its routed repair was ended with the session. The sign-off
-  record `runs/signoff.csv` still holds the fourth pass before its repair (setup -2.1 ps), because
-  the passing run was not recorded. The fifth pass's sign-off is to be run with `--record`.
 - `ibc_top` has no clean route. Its latest detailed route, the seventh pass's (run
   `top_seventh_pass_route`), left 1,005 markers and reads setup -24.9 ps at SS and hold -18.3 ps
   at FF, with slew misses on lanes that lie on adjacent M7 tracks; its routed repair did not
@@ -45,9 +41,11 @@ Open:
   ideal clocks and none of the pipe's internal latency, and misleads the top's tree (trial T52 in
   `runs.csv`). An abstract written from the pipe's clock-tree database (`DATABASE=... flow/abstract.tcl`)
   matches the top's own runs at global route (T52b, T53).
+- The pipe's late kit update ECO has not run on the fifth pass. It passed sign-off on the fourth
+  pass (run `signoff_pipe_eco_second`), whose layout no longer matches the RTL, and the record's
+  `ibc_pipe_eco` rows still hold that pass.
 - Everything that reads the top's final database waits on it: the top's sign-off, flat timing
-  across both levels, both levels' late kit update ECO on the new layouts, the hand-off views and
-  release 1.0.
+  across both levels, the top's late kit update ECO, the hand-off views and release 1.0.
 
 Each figure names the run that made it; the runs and their records are in `runs/`, and every miss
 stands in `signoff/pending`. The sections below give the targets, how to build, and the open
@@ -61,23 +59,23 @@ items with their history.
 | Command to samples (`bench_cmd_latency`) | 12 | 9 (17 raw at LANES 8); 11 for a dependent CU at LANES 16 | bench, latency run; `make bench-lanes16`, commit e38e794 |
 | Pipe cells | 26,000 planned, 52,000 ceiling | 40,560 | flow synthesis, commit 6d82545 (`pipe_fifth_pass`) |
 | Top's own cells | 15,000 planned, 30,000 ceiling | 39,436, macros included | flow synthesis, commit 561a055 |
-| Pipe utilization | 47% | 47.8% placed, 51.4% at global route | `pipe_fifth_pass` |
+| Pipe utilization | 47% | 47.8% placed, 51.4% after the tree and repair | `pipe_fifth_pass`, own targets on its final database |
 | Pipe outline | at most 24,100 um2 | 110.16 x 218.70 um, 24,092 um2 | `pipe_fourth_pass` |
 | Top outline | at most 155,000 um2 | 526.608 x 263.520 um, 138,773 um2 | `top_third_pass` |
 | Top channels | at most 12 um | 10.8 um | `top_second_pass` (targets on the final database) |
 | Top strip utilization | 28% to 43% | 43.4% on the final database | `top_third_pass` |
-| SLVT share | at most 35% | pipe 7.7% routed, top 2.8% routed | `pipe_fourth_pass_repair`, `top_third_pass` |
-| Scan chains | at most 800 flops | pipe 12 x 702, top 16 chains of at most 779 on clk, 1 x 78 on hclk | `pipe_fourth_pass_repair`, `top_third_pass` (targets on the final databases) |
+| SLVT share | at most 35% | pipe 7.9% routed, top 2.8% routed | `pipe_fifth_pass_repair`, `top_third_pass` |
+| Scan chains | at most 800 flops | pipe 11 x 703 and 1 x 693, top 16 chains of at most 779 on clk, 1 x 78 on hclk | `pipe_fifth_pass_repair`, `top_third_pass` (targets on the final databases) |
 | Placed setup at SS, pipe | about -47 ps | -29.5 ps (ideal clocks) | `pipe_first_pass` run 2 |
 | Setup and hold at SS after the tree, pipe | 0 | +17.3 ps and +11.1 ps; +10.5 ps and +10.8 ps at global route | `pipe_fifth_pass` |
 | Placed setup at SS, top | about -47 ps | -35.5 ps (ideal clocks, routed first-pass pipe's views); -17.1 ps after the tree | `top_third_pass`, commit e1d9da5 |
 | Line and branch coverage | 90% | top 99.75% and 99.28%, pipe 100% and 100% | sign-off command on commit e38e794 |
-| Mutants caught, all and control | 85% and 70% | top 86.7% and 80%, pipe 93.3% and 70% | sign-off command on commit e38e794 |
-| Setup and hold after routing, pipe (sign-off) | 0 | +7.0 ps at SS, +1.1 ps at FF, fourth pass on the RTL before commit 6d82545 | `signoff_pipe_repair`, flow of commit 14d55c7 |
-| Static IR drop, pipe | 0.6% | VDD 0.53%, VSS 0.56%, fourth pass | `signoff_pipe_repair` |
-| Clock-pin slew at TT, pipe | 60 ps | 33.8 ps, fourth pass | `signoff_pipe_repair` |
-| Routing, DRC, LVS, pipe | clean | clean on the fourth pass; the fifth pass routed with 1 marker before its repair | `signoff_pipe_repair`, `pipe_fifth_pass` |
-| Power, pipe at TT | none set | 76.3 mW (60.1 mW in the banks) | `signoff_first_pass` |
+| Mutants caught, all and control | 85% and 70% | top 90% and 80%, pipe 93.3% and 70% | `mutants_survivors_top`, `signoff_pipe_fifth_pass` |
+| Setup and hold after routing, pipe (sign-off) | 0 | +7.6 ps at SS, +1.6 ps at FF | `signoff_pipe_fifth_pass` |
+| Static IR drop, pipe | 0.6% | VDD 0.53%, VSS 0.56% | `signoff_pipe_fifth_pass` |
+| Clock-pin slew at TT, pipe | 60 ps | 45.7 ps | `signoff_pipe_fifth_pass` |
+| Routing, DRC, LVS, pipe | clean | clean | `signoff_pipe_fifth_pass` |
+| Power, pipe at TT | none set | 77.0 mW (60.1 mW in the banks) | `signoff_pipe_fifth_pass` |
 | Setup and hold after routing, top (sign-off) | 0 | -24.9 ps at SS, -18.3 ps at FF, the seventh pass's route without its repair | `signoff_top_seventh_route` (probe) |
 | Routing, DRC, LVS, top | clean | 1,005 router markers after twelve iterations; 233 DRC markers on 324 of 1,620 windows; 125 shorts | `top_seventh_pass_route`, `signoff_top_seventh_route` (probe) |
 | Static IR drop, top | 2.4% | VDD 1.55%, VSS 1.56% on the seventh pass's route with the second grid | `signoff_top_seventh_route` (probe) |
@@ -135,12 +133,14 @@ checks.
 
 ## Open items
 
-- Until commit 6d82545 the pipe's GDS was its fourth pass after the routed repair (runs `pipe_fourth_pass` and
-  `pipe_fourth_pass_repair`), signed off (`signoff_pipe_repair`). The repair mends what the route
-  leaves by the smallest changes (Vt swaps, a few buffers and delay cells, clock cells moved towards
-  the straps) and lays only the changed nets and the route's markers again; its route converged in
-  65 minutes. Its hold margin at FF was 1.1 ps, less than the 4 to 6 ps by which hold inside a block
-  has read worse in flat timing at the top, so flat timing may call for more.
+- The pipe's GDS is its fifth pass after the routed repair (runs `pipe_fifth_pass` and
+  `pipe_fifth_pass_repair`), signed off (`signoff_pipe_fifth_pass`). The repair mends what the
+  route leaves by the smallest changes (Vt swaps, a few buffers and delay cells, clock cells moved
+  towards the straps) and lays only the changed nets and the route's markers again; its route
+  converged in 2 hours 30 minutes at eight threads. Its hold margin at FF is 1.6 ps, less than the
+  4 to 6 ps by which hold inside a block has read worse in flat timing at the top, so flat timing
+  may call for more. The repair's own session misreads setup after its last Vt swaps (-1,116.6 ps
+  at SS); the final stage's fresh session and sign-off read +7.6 ps.
 - The flow's routed figures equal sign-off's: every routed report reads its parasitics at each
   corner.
 - The top's GDS is its third pass, routed for one iteration on the first-pass pipe's views
@@ -262,12 +262,13 @@ checks.
   `top_flat_timing_seventh`): setup -62.3 ps at SS on the residual lanes into pipe 2, whose slew
   the pipe's input budget does not allow for, and hold -18.3 ps at FF, with -8.5 ps from pipe 0's
   prefetch buffer into the pipe's own prefetch queue, which only flat timing sees.
-- The late kit update's ECO on the pipe, run from start to end as committed (run
-  `pipe_kit_update_eco_second`), passes sign-off on the updated kit (`SIGNOFF PASS`, run
+- The late kit update's ECO on the pipe's fourth pass, run from start to end as committed (run
+  `pipe_kit_update_eco_second`), passed sign-off on the updated kit (`SIGNOFF PASS`, run
   `signoff_pipe_eco_second`): setup +8.4 ps at SS, hold +2.0 ps at FF, port-register skew 37.5 ps
   against 47.15 ps. No banned instance stood there; 1,045 Vt swaps, 4 buffers and one resize repair
   the 15% heavier wires, and one residual-queue register's clock pin moved to a leaf buffer of its
-  branch to keep it inside the port-skew window. The top's ECO waits on the top.
+  branch to keep it inside the port-skew window. It has not yet run on the fifth pass, and the
+  top's ECO waits on the top.
 - At LANES 16 the shared prefetch bus makes the worst CTU 462 cycles (review row 15); the built
   LANES 8 meets the limit only through the scaling rule. With the bus registers one pipe takes at
   most two prefetch items in three cycles.
