@@ -129,3 +129,4 @@ mutants_survivors_top,ibc_top,mutants,,,,,,,"signoff run signoff/ibc_top.toml --
 mutants_survivors_pipe,ibc_pipe,mutants,,,,,,,"signoff run signoff/ibc_pipe.toml --only mutants -j 2 on commit 0a21523: PASS, 28 of 30 caught and 14 of 20 on control logic (at the bar); survivors 11, 30, 102, 105, 106, 107, 109, 114 (reasons in the plan's bench section); 955 s"
 pipe_fifth_pass_repair,ibc_pipe,final,7.6,0.0,1.6,,0,7580.4,"make ibc_pipe-views from the fifth pass's route (flow as in pipe_rebuild), eight threads, from 04:00: 140 Vt swaps before the route, 23 cells added, 40 moved or resized; repair route 2,384 markers to 0 in eight iterations, 2 h 30 min, peak 20.7 GB; 55 Vt swaps for setup and 3 for hold on its extraction; final stage in a fresh session setup +7.6 ps at SS, hold +1.6 ps at FF (the repair's own session read -1,116.6 ps after the hold swaps, a timer fault)"
 signoff_pipe_fifth_pass,ibc_pipe,signoff,7.6,0.0,1.6,,0,7580.4,"signoff run signoff/ibc_pipe.toml -j 6 --record on pipe_fifth_pass_repair, from 07:34: SIGNOFF PASS, 28 passed; static drop VDD 0.53% and VSS 0.56%, clock-pin slew 45.7 ps at TT, port skew 35.6 ps at SS, worst slew 266.4 ps, 77.0 mW at TT; runs/signoff.csv renewed"
+pipe_sim_checks_fifth,ibc_pipe,simulation,,,,,,,"make own-targets-ibc_pipe, scan-shift-ibc_pipe and four-state-ibc_pipe on the fifth pass's final database and netlist (pipe_fifth_pass_repair): targets all passed (placed 47.8%, SLVT 7.9%, chains of 703 x 11 and 693); scan shift PASS, 8,426 scan flops on 12 chains, 67 s; four-state PASS, 27 s"

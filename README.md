@@ -82,7 +82,7 @@ items with their history.
 | Clock-pin slew at TT, top | 60 ps | 155.0 ps (70 of 12,518 pins), before the routed repair's clock-pin buffers | `signoff_top_seventh_route` (probe) |
 | Power, whole block at TT | none set | 345.1 mW (pipes counted at 76.3 mW each) | `signoff_third_pass` |
 | Flat timing across both levels | 0 | func: setup -62.3 ps at SS (residual lanes into pipe 2), hold -18.3 ps at FF; shift: hold -23.3 ps at SS | `top_flat_timing_seventh`, the seventh pass's route without its repair |
-| Scan shift and four-state simulation | pass | pass at both levels (top: 12,514 scan flops on 65 chains through four pipes) | `signoff_first_pass`, `top_sim_checks_seventh` |
+| Scan shift and four-state simulation | pass | pass at both levels (pipe: 8,426 scan flops on 12 chains; top: 12,514 on 65 chains through four pipes) | `pipe_sim_checks_fifth`, `top_sim_checks_seventh` |
 
 Both cycle figures are scaled by LANES/16, as the plan prescribes for a pipe with fewer lanes. The
 pipe is built with LANES = 8 because that comes nearest the planned cell count, so its raw cycle
