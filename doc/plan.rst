@@ -1027,15 +1027,18 @@ totals, macros included.
        on the routed pipe's views -202.2 ps after the tree, -239.9 ps in the sign-off run after one
        router iteration; the placement variant -98.7 ps after the tree. Third pass, on the intake's
        occupancy copies: -35.5 ps after placement, -17.1 ps after the tree, -253.9 ps in the sign-off
-       run after one router iteration
+       run after one router iteration. Eighth pass, on the fifth-pass pipe's views: +6.2 ps at global
+       route, -86.6 ps routed before its repair (pipe 0's prefetch ``spare_valid``, clocked late)
      - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``,
-       ``signoff_second_pass``, ``top_third_pass``, ``signoff_third_pass``
+       ``signoff_second_pass``, ``top_third_pass``, ``signoff_third_pass``,
+       ``top_eighth_pass_route``
    * - Global-route overflow, ``ibc_top``
      - 0
      - 2,105 in the placement stage's route, 4,295 after the tree with the clock nets' rules off
        (first pass), 1,842 (second pass), 3,994 (placement variant), 2,833 (third pass, 2,164 of it
-       on M6 over the middle pipes)
-     - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``, ``top_third_pass``
+       on M6 over the middle pipes); 0 in the eighth pass, whose detailed route left 75 markers
+     - ``top_placement_bus_registers``, ``top_first_pass``, ``top_second_pass``, ``top_third_pass``,
+       ``top_eighth_pass_route``
    * - Clock-pin slew at registers and macros, typical
      - 60 ps at most
      - pipe 40.4 ps, top 239.6 ps (second pass), 242.2 ps (third pass) (sign-off runs); pipe's

@@ -130,3 +130,5 @@ mutants_survivors_pipe,ibc_pipe,mutants,,,,,,,"signoff run signoff/ibc_pipe.toml
 pipe_fifth_pass_repair,ibc_pipe,final,7.6,0.0,1.6,,0,7580.4,"make ibc_pipe-views from the fifth pass's route (flow as in pipe_rebuild), eight threads, from 04:00: 140 Vt swaps before the route, 23 cells added, 40 moved or resized; repair route 2,384 markers to 0 in eight iterations, 2 h 30 min, peak 20.7 GB; 55 Vt swaps for setup and 3 for hold on its extraction; final stage in a fresh session setup +7.6 ps at SS, hold +1.6 ps at FF (the repair's own session read -1,116.6 ps after the hold swaps, a timer fault)"
 signoff_pipe_fifth_pass,ibc_pipe,signoff,7.6,0.0,1.6,,0,7580.4,"signoff run signoff/ibc_pipe.toml -j 6 --record on pipe_fifth_pass_repair, from 07:34: SIGNOFF PASS, 28 passed; static drop VDD 0.53% and VSS 0.56%, clock-pin slew 45.7 ps at TT, port skew 35.6 ps at SS, worst slew 266.4 ps, 77.0 mW at TT; runs/signoff.csv renewed"
 pipe_sim_checks_fifth,ibc_pipe,simulation,,,,,,,"make own-targets-ibc_pipe, scan-shift-ibc_pipe and four-state-ibc_pipe on the fifth pass's final database and netlist (pipe_fifth_pass_repair): targets all passed (placed 47.8%, SLVT 7.9%, chains of 703 x 11 and 693); scan shift PASS, 8,426 scan flops on 12 chains, 67 s; four-state PASS, 27 s"
+top_eighth_pass_grt,ibc_top,grt,6.2,0.0,10.0,0,,9866.3,"make ibc_top-grt (flow and RTL as in commit 4f17548) at eight threads in the build folder on the signed-off fifth-pass pipe's final views (one corner per session), 29 December 07:34 to 09:18: no overflow, setup +6.2 ps and hold +12.7 ps at SS, hold +10.0 ps at FF, 5 slew misses, 68,191 instances, wirelength 2,037,841 um"
+top_eighth_pass_route,ibc_top,route,-86.6,-5535.0,-10.6,0,75,9866.3,"make ibc_top-route on top_eighth_pass_grt, detailed route of twelve iterations at 14 threads from 18:21 to 22:01, peak 27.1 GB: 57,444 markers after the first iteration, 75 on 11 nets after the twelfth (1,005 in the seventh pass), 72 of them over the pipes; on its own extraction setup -86.6 ps at SS (172 endpoints, 161 from pipe 0's prefetch spare_valid, clocked 63 to 88 ps after the registers it feeds), hold -10.6 ps at SS and -6.4 ps at FF, 605 slew misses; a clean-clone CI trial of commit 4f17548 beside it passed (ci: 5 passed, 0 failed)"

@@ -30,13 +30,14 @@ Closed:
   differ (`make power-sources-check`).
 
 Open:
-- `ibc_top` has no clean route. Its latest detailed route, the seventh pass's (run
-  `top_seventh_pass_route`), left 1,005 markers and reads setup -24.9 ps at SS and hold -18.3 ps
-  at FF, with slew misses on lanes that lie on adjacent M7 tracks; its routed repair did not
-  converge (run `top_seventh_pass_repair_third`). The eighth pass spaces the lanes on M7 and
-  spreads the shared buses over all four pipes. At global route it has no overflow, +8.9 ps of
-  setup at SS and no slew misses on the fifth-pass pipe's abstract (trial T53, run
-  `top_eighth_pass_trials`), and it has not been routed in detail.
+- `ibc_top` has no clean route. The eighth pass, built on the signed-off fifth-pass pipe's
+  views, routed in detail to 75 markers on 11 nets (the seventh pass left 1,005), and reads setup
+  -86.6 ps at SS, hold -10.6 ps at SS and -6.4 ps at FF, and 605 slew misses against 1,142 (run
+  `top_eighth_pass_route`). 161 of the 172 setup misses leave one register, pipe 0's prefetch
+  buffer's `spare_valid`, whose clock arrives 63 to 88 ps after the registers it feeds while its
+  own input has 197.8 ps to spare; the routed repair's Vt swaps take it only to -81.8 ps, and the
+  repair has no step that clocks such a register earlier. The repair was started and ended before
+  its route finished; no repaired database exists.
 - An early top run on `make BLOCK_VIEWS=abstract` takes the placed pipe's Liberty, which has
   ideal clocks and none of the pipe's internal latency, and misleads the top's tree (trial T52 in
   `runs.csv`). An abstract written from the pipe's clock-tree database (`DATABASE=... flow/abstract.tcl`)
@@ -76,8 +77,8 @@ items with their history.
 | Clock-pin slew at TT, pipe | 60 ps | 45.7 ps | `signoff_pipe_fifth_pass` |
 | Routing, DRC, LVS, pipe | clean | clean | `signoff_pipe_fifth_pass` |
 | Power, pipe at TT | none set | 77.0 mW (60.1 mW in the banks) | `signoff_pipe_fifth_pass` |
-| Setup and hold after routing, top (sign-off) | 0 | -24.9 ps at SS, -18.3 ps at FF, the seventh pass's route without its repair | `signoff_top_seventh_route` (probe) |
-| Routing, DRC, LVS, top | clean | 1,005 router markers after twelve iterations; 233 DRC markers on 324 of 1,620 windows; 125 shorts | `top_seventh_pass_route`, `signoff_top_seventh_route` (probe) |
+| Setup and hold after routing, top | 0 | setup -86.6 ps at SS, hold -10.6 ps at SS and -6.4 ps at FF, the eighth pass's route before its repair, on the route's own extraction (no sign-off run); the seventh pass's route read -24.9 ps and -18.3 ps in a probe sign-off | `top_eighth_pass_route`; `signoff_top_seventh_route` (probe) |
+| Routing, DRC, LVS, top | clean | 75 router markers on 11 nets after twelve iterations (eighth pass; DRC and LVS not run on it); the seventh pass's route: 1,005 markers, 233 DRC markers on 324 of 1,620 windows, 125 shorts | `top_eighth_pass_route`; `top_seventh_pass_route`, `signoff_top_seventh_route` (probe) |
 | Static IR drop, top | 2.4% | VDD 1.55%, VSS 1.56% on the seventh pass's route with the second grid | `signoff_top_seventh_route` (probe) |
 | Clock-pin slew at TT, top | 60 ps | 155.0 ps (70 of 12,518 pins), before the routed repair's clock-pin buffers | `signoff_top_seventh_route` (probe) |
 | Power, whole block at TT | none set | 345.1 mW (pipes counted at 76.3 mW each) | `signoff_third_pass` |
@@ -237,8 +238,11 @@ checks.
   top's drove 28 inputs over 660 um (1,968 ps); placement now gives each tied input its own.
   Global route may take twenty extra iterations, since five left one overflow on this floorplan.
   At global route (T51) setup is +5.8 ps at SS, hold +10.0 ps at FF, no slew misses, no
-  overflow. Whether the lanes meet the slew limit, and whether the strip's middle routes with
-  fewer markers, shows only after the detailed route, which has not run.
+  overflow. Its detailed route on the fifth-pass pipe (run `top_eighth_pass_route`) left 75
+  markers, none in the window below the middle pipes that held 917 of the seventh pass's 1,005,
+  and 605 slew misses on its extraction against 1,142; setup at SS fell to -86.6 ps on one
+  late-clocked register's paths (pipe 0's prefetch `spare_valid`), which the routed repair can't
+  yet mend.
 - A trial of the routed repair on the fourth pass's route (run `top_repair_trial`), the stage's
   first run at the top's size: Vt swaps took setup TNS at SS from -20,200 ps to -4,239 ps, and 46
   clock-pin buffers and 118 delay cells went in; hold TNS at FF fell from -1,268.5 ps to
