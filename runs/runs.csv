@@ -132,3 +132,5 @@ signoff_pipe_fifth_pass,ibc_pipe,signoff,7.6,0.0,1.6,,0,7580.4,"signoff run sign
 pipe_sim_checks_fifth,ibc_pipe,simulation,,,,,,,"make own-targets-ibc_pipe, scan-shift-ibc_pipe and four-state-ibc_pipe on the fifth pass's final database and netlist (pipe_fifth_pass_repair): targets all passed (placed 47.8%, SLVT 7.9%, chains of 703 x 11 and 693); scan shift PASS, 8,426 scan flops on 12 chains, 67 s; four-state PASS, 27 s"
 top_eighth_pass_grt,ibc_top,grt,6.2,0.0,10.0,0,,9866.3,"make ibc_top-grt (flow and RTL as in commit 4f17548) at eight threads in the build folder on the signed-off fifth-pass pipe's final views (one corner per session), 29 December 07:34 to 09:18: no overflow, setup +6.2 ps and hold +12.7 ps at SS, hold +10.0 ps at FF, 5 slew misses, 68,191 instances, wirelength 2,037,841 um"
 top_eighth_pass_route,ibc_top,route,-86.6,-5535.0,-10.6,0,75,9866.3,"make ibc_top-route on top_eighth_pass_grt, detailed route of twelve iterations at 14 threads from 18:21 to 22:01, peak 27.1 GB: 57,444 markers after the first iteration, 75 on 11 nets after the twelfth (1,005 in the seventh pass), 72 of them over the pipes; on its own extraction setup -86.6 ps at SS (172 endpoints, 161 from pipe 0's prefetch spare_valid, clocked 63 to 88 ps after the registers it feeds), hold -10.6 ps at SS and -6.4 ps at FF, 605 slew misses; a clean-clone CI trial of commit 4f17548 beside it passed (ci: 5 passed, 0 failed)"
+top_eighth_pass_repair,ibc_top,repair,-81.8,-3735.8,-10.6,,,,"make ibc_top-repair on top_eighth_pass_route from 22:11: 352 Vt swaps for setup take SS setup to -81.8 ps (pipe 0's prefetch spare_valid, mostly SLVT already); 64 cells added (clock-pin buffers for 38 clock nets up to 180.8 ps at TT), wires of 65 changed nets and 11 marker nets taken out, then 15,416 nets released off their access points; its route's first iteration left 65,288 markers in 57 min 50 s (peak 27.2 GB); ended by hand at 23:34 before the session's landing, no database written"
+top_eighth_pass_T54,ibc_top,route,-74.5,-3795.0,-10.6,,,,"trial of flow/launch_skew.tcl's procedures (no stage runs it) on top_eighth_pass_route's database and extraction, three corners, in a session of our own: unguarded, pipe 0's spare_valid hung on a line memory's clock feed net through a BUFx4 gave SS setup -30.0 ps but FF hold -27.1 ps; guarded against any corner's worst slack getting worse, the best try (clknet_leaf_121, BUFx3) gave SS setup -74.5 ps and unchanged hold; pipe 1's register had no better try among 22 sources; not taken"

@@ -135,8 +135,35 @@ The path from pipe 0's ``spare_valid`` is mostly SLVT already, so Vt swaps gain 
 the stage has no step that could take the rest: it would end at about -81.8 ps whatever its route
 does. Its route was left to run its first iteration, for the count of markers after taking out
 the wires of the 15,416 nets that the route had joined on a pin's M2 shape away from its access
-points, and was then ended by hand before the session's landing (section below). No repair
-database was written.
+points, and was then ended by hand at 23:34, before the session's landing. No repair database
+was written. That first iteration took 57 min 50 s and left 65,288 markers (the seventh pass's
+repair: 55,723), with the router at 22.3 GB after it and a peak of 27.2 GB.
+
+Trial T54: a launch-skew step, not yet in a stage
+-------------------------------------------------
+
+``flow/launch_skew.tcl`` (no make target runs it) gives a register whose launched paths miss
+setup a clock buffer of its own, driven from an earlier buffer of the same ungated tree within
+30 um, and keeps the try with the best of launched setup slack less 6 ps, input slack less 20 ps
+and launched hold slack less 4 ps. Its procedures were run on this route's database and
+extraction, all three corners, in a session of our own (not committed):
+
+.. code-block:: text
+
+   try                               chosen source (lead)             pipe 0 score     SS setup WNS / TNS     FF hold WNS
+   routed                            -                                -92.6 ps         -86.6 / -5,535.0 ps    -6.4 ps
+   unguarded                         a line memory's clock feed       -31.1 ps         -30.0 / -71.5 ps       -27.1 ps
+                                     net (114.8 ps), BUFx4
+   guarded (no corner's worst        clknet_leaf_121 (29.0 ps),       -80.5 ps         -74.5 / -3,795.0 ps    -6.4 ps
+   setup or hold made worse)         BUFx3
+
+Unguarded, the best try hung the register on a branch that clocks a line memory, and hold at FF
+fell to -27.1 ps elsewhere; part of that may be the timer's, since a net that gains a pin loses
+its extracted parasitics until it is routed again, which was not checked. Guarded, no source
+early enough was left. Pipe 1's register found no try better than no change, among 22 sources.
+The step therefore needs sources chosen among the register tree's own branches (a buffer added
+at a branch point, not at a leaf), or a check of each try on estimated parasitics of the changed
+nets, before it can go into the stage.
 
 What follows
 ------------
@@ -149,5 +176,6 @@ What follows
   moves a port register's clock pin (``flow/eco_port_skew.tcl``). With pipe 0's register 100 ps
   earlier, its worst path would be near +13 ps and its input near +98 ps on this extraction;
   that has not run.
-- Whether the release of 15,416 nets is still needed on a route with 75 markers is judged by the
-  repair's first iterations (below).
+- The repair's route of the 15,416 released nets began at 65,288 markers, more than the seventh
+  pass's; whether the release is still needed on a route with 75 markers can be judged by a
+  repair without it, which has not run.
