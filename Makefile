@@ -144,12 +144,20 @@ runs/%_placed.png: build/%/5_2_place.odb flow/image.tcl
 # Clock tree to hand-off views, per level. Each stage's stamp takes in the one before, so
 # a change in the RTL, the settings or any stage's script redoes the stages after it. The
 # clock network is reported at the typical corner too, where ASAP7's clock-pin slew is judged.
+# At a level named here the routed repair is followed by the launch skew stage
+# (flow/launch_skew.tcl). The repair's database and extraction are kept under their own names
+# (5_6_repair_vt), and the launch skew stage reads them and writes 5_6_repair.odb, which the
+# final stage reads at every level. Only the top has registers whose late clock the stage
+# answers; the pipe's stages and stamps are as they were.
+LAUNCH_SKEW_LEVELS := ibc_top
+$(foreach level,$(LEVELS),$(eval $(level)_REPAIRED := $(if $(filter $(level),$(LAUNCH_SKEW_LEVELS)),5_6_repair_vt,5_6_repair)))
+
 define route_rules
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-repair $(1)-final $(1)-views
 $(1)-cts: build/$(1)/5_3_cts.odb
 $(1)-grt: build/$(1)/5_4_grt.odb
 $(1)-route: build/$(1)/5_5_route.odb
-$(1)-repair: build/$(1)/5_6_repair.odb
+$(1)-repair: build/$(1)/$$($(1)_REPAIRED).odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-views: build/$(1)/views/$(1).lef
 
@@ -171,10 +179,12 @@ build/$(1)/5_5_route.odb: build/$(1)/route.hash | build/$(1)/5_4_grt.odb
 
 build/$(1)/repair.hash: FORCE build/$(1)/route.hash flow/route_repair.tcl flow/route_repair_vt.tcl flow/targeted_repair.tcl flow/vt_swap.tcl flow/incremental_route.tcl flow/drt_session.tcl flow/release_pins.tcl flow/release_off_access.py flow/extract.tcl flow/extract_checkpoint.tcl
 	$$(stamp)
-build/$(1)/5_6_repair.odb: build/$(1)/repair.hash | build/$(1)/5_5_route.odb
+build/$(1)/$$($(1)_REPAIRED).odb: build/$(1)/repair.hash | build/$(1)/5_5_route.odb
 	$$(call openroad_stage,$(1),repair,flow/route_repair.tcl)
+	$$(if $$(filter $(1),$$(LAUNCH_SKEW_LEVELS)),@mv build/$(1)/5_6_repair.odb build/$(1)/5_6_repair_vt.odb \
+	  && cp build/$(1)/5_6_repair_routed.spef build/$(1)/5_6_repair_vt.spef)
 
-build/$(1)/final.hash: FORCE build/$(1)/repair.hash flow/finish.tcl flow/extract.tcl flow/stream.py
+build/$(1)/final.hash: FORCE build/$(1)/$$(if $$(filter $(1),$$(LAUNCH_SKEW_LEVELS)),skew,repair).hash flow/finish.tcl flow/extract.tcl flow/stream.py
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/final.hash | build/$(1)/5_6_repair.odb
 	$$(call openroad_stage,$(1),final,flow/finish.tcl)
@@ -186,6 +196,16 @@ build/$(1)/views/$(1).lef: build/$(1)/views.hash | build/$(1)/6_final.odb
 	@$$(foreach corner,slow typical fast,$$(call openroad_command,$(1),views_$$(corner),flow/abstract.tcl,CORNERS=$$(corner) CHECKPOINT=6_final)$$(newline))
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+define launch_skew_rules
+.PHONY: $(1)-skew
+$(1)-skew: build/$(1)/5_6_repair.odb
+build/$(1)/skew.hash: FORCE build/$(1)/repair.hash flow/launch_skew.tcl
+	$$(stamp)
+build/$(1)/5_6_repair.odb: build/$(1)/skew.hash | build/$(1)/5_6_repair_vt.odb
+	$$(call openroad_stage,$(1),skew,flow/launch_skew.tcl)
+endef
+$(foreach level,$(LAUNCH_SKEW_LEVELS),$(eval $(call launch_skew_rules,$(level))))
 
 FORCE:
 include mk/verify.mk mk/signoff.mk mk/own_checks_sim.mk mk/own_checks_sta.mk mk/eco.mk

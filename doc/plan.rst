@@ -754,6 +754,33 @@ route, with 455 new cells and 612 Vt swaps. But its incremental route left 32,63
 router's first iteration, against the 1,567 it started from (run pipe_route_repair), so the pipe's GDS
 still comes from its route alone.
 
+Launch skew at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the top the routed repair is followed by a stage of its own, launch skew (``flow/launch_skew.tcl``,
+``make ibc_top-skew``), for a register whose own clock arrives so late that the paths it launches miss
+setup while its inputs have slack to spare: on the eighth pass, pipe 0's prefetch ``spare_valid``, clocked
+63 to 88 ps after the head registers it feeds (run top_eighth_pass_route). The Makefile keeps the
+repair's database and extraction as ``5_6_repair_vt``; the stage reads them and writes ``5_6_repair``,
+which the final stage reads at both levels, so it can run again without the repair, and the pipe's
+stages and stamps are as they were.
+
+#. Find the registers whose output pins' setup slack is below the repair's margin, with a clock that
+   buffers alone lead to from the clock port.
+#. For each, try each of the six buffers of the same tree within 40 um, whose lead on the register's
+   clock is nearest the advance that balances launched and input slack, through a BUFx2, BUFx3 or
+   BUFx4 beside the register. Buffers that feed a memory's or a pipe's clock pin are not used. Keep the
+   try whose worse of launched slack (less the repair's margin) and input slack (less 20 ps for the new
+   wires) is best, if it beats no change, makes no corner's setup worse below the margin and leaves no
+   hold miss that a delay cell cannot mend.
+#. Mend the hold misses left by delay cells in rounds, one more in front of each pin still short.
+#. Legalize, route the changed nets in sessions of their own, extract, and run the repair's last Vt
+   step, which writes the stage's database.
+
+On the route's database (trial T55 in run top_eighth_pass_trials) it moved pipe 0's and pipe 1's
+``spare_valid`` clocks from 750.4 and 688.8 ps to 615.3 and 544.1 ps at SS, their launched paths from
+-86.6 and -32.1 ps to +90.7 and +120.9 ps, and 62 delay cells took hold from -79.6 to +4.2 ps at FF.
+
 Late kit update
 ---------------
 

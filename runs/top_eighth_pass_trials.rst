@@ -113,3 +113,36 @@ folder at six threads (``make BLOCK_VIEWS=abstract ibc_top-grt``), beside the pi
 
 The new pipe changes nothing that the top's floorplan relies on. T53 was not routed in detail,
 because the pipe's route and the top's together need more memory than the machine has.
+
+Trial T55: the launch skew stage's procedures on the eighth pass's route
+------------------------------------------------------------------------
+
+T55 ran the procedures of ``flow/launch_skew.tcl``, as the launch skew stage now runs them, on the
+route's database and extraction (run top_eighth_pass_route) in a session of our own at three
+corners and one thread, without routing the result. The new buffers and nets are timed without
+parasitics. Trial T54 had drawn sources from the buffers named ``clkbuf*`` alone and refused every
+try that took any corner's worst hold lower; T55 takes every buffer of the ungated ``clk`` tree
+within 40 um that feeds no memory or pipe clock pin, and refuses a try only for hold misses that a
+delay cell cannot mend, since their setup slack cannot pay for it.
+
+.. code-block:: text
+
+   register (prefetch spare_valid)  source net                      buffer  clock at SS      launched / input setup
+   pipe 0                           clknet_leaf_51_clk_buffered     BUFx4   750.4 -> 615.3   -86.6 -> +90.7 / +197.8 -> +40.7 ps
+   pipe 1                           clknet_2_0_0_clk_buffered_regs  BUFx3   688.8 -> 544.1   -32.1 -> +120.9 / +271.9 -> +141.2 ps
+
+                         setup SS    hold SS    hold FF
+   route                 -86.6       -10.6      -6.4
+   after launch skew     -17.9       -85.7      -79.6
+   after 62 delay cells  -17.9       +5.1       +4.2
+
+The hold misses after the skew were scan paths from the two registers (``u_config_regs.flag_count[8]``
+and ``g_tracker[3].u_tracker.open_row_number[1]`` shift inputs, with over 700 ps of setup), which
+one delay cell could not mend, so the stage adds cells in rounds, one more in front of each pin
+still short. 45 of the 62 cells mend the route's own misses, which the routed repair mends before
+the stage runs. Setup -17.9 ps at SS is left on input ``cmd_data[4]``, which the routed repair's and
+the stage's Vt swaps work on.
+
+An earlier form of the stage crashed the tool (signal 11 in ``Path::vertex``) when it read the
+path ends of ``find_timing_paths`` after another timing query; the stage now reads every path end
+before any other query and finds its registers by their output pins' slack.

@@ -36,10 +36,11 @@ Open:
   `top_eighth_pass_route`). 161 of the 172 setup misses leave one register, pipe 0's prefetch
   buffer's `spare_valid`, whose clock arrives 63 to 88 ps after the registers it feeds while its
   own input has 197.8 ps to spare; the routed repair's Vt swaps take it only to -81.8 ps, and the
-  repair has no step that clocks such a register earlier. A draft of one (`flow/launch_skew.tcl`,
-  which no stage runs yet) reached -74.5 ps without costing hold in trial T54 (run
-  `top_eighth_pass_route`). The repair was started and ended in its route's second iteration
-  (65,288 markers after the first); no repaired database exists.
+  repair has no step that clocks such a register earlier. A stage after it does now: launch skew
+  (`flow/launch_skew.tcl`, `make ibc_top-skew`), which on the route's database took pipe 0's and pipe 1's
+  prefetch `spare_valid` clocks about 140 ps earlier and setup to -17.9 ps at SS, on an input port,
+  with hold mended to +4.2 ps at FF (trial T55 in run `top_eighth_pass_trials`, not routed). The
+  repair (run `top_eighth_pass_repair_second`) is running; no repaired database exists yet.
 - An early top run on `make BLOCK_VIEWS=abstract` takes the placed pipe's Liberty, which has
   ideal clocks and none of the pipe's internal latency, and misleads the top's tree (trial T52 in
   `runs.csv`). An abstract written from the pipe's clock-tree database (`DATABASE=... flow/abstract.tcl`)
