@@ -1,16 +1,16 @@
-# Launch skew, the stage after the routed repair at a level that sets launch_skew_levels in
-# the Makefile (the top): a register whose own clock arrives so late that the paths it
+# Launch skew, the stage after the routed repair at a level that the Makefile names in
+# LAUNCH_SKEW_LEVELS (the top): a register whose own clock arrives so late that the paths it
 # launches miss setup, while its inputs have slack to spare, is clocked earlier.
 #
-# The register gets a clock buffer of its own beside it, driven from a buffer of the same
-# clock's tree that arrives earlier and lies within reach. The tree's buffers that feed a
-# memory's or a hardened block's clock pin are left alone, since a load on them moves those
-# clocks too. Each source and buffer size is tried and timed at every corner; the register
-# keeps the try whose worse of launched setup slack and input setup slack (each less its
-# reserve) is best, and only if that beats no change, makes no corner's setup worse where it
-# is below the margin, and leaves no hold miss that a delay cell cannot mend. The hold
-# misses it leaves (scan paths from the register, whose setup has hundreds of ps to spare)
-# get a delay cell each, as in the routed repair (flow/targeted_repair.tcl).
+# The register gets a clock buffer of its own beside it, driven from a buffer of its clock's
+# tree below the same port or clock gate that arrives earlier and lies within reach. The
+# tree's buffers that feed a memory's or a hardened block's clock pin are left alone, since a
+# load on them moves those clocks too. Each source and buffer size is tried and timed at
+# every corner; the register keeps the try whose worse of launched setup slack and input
+# setup slack (each less its reserve) is best, and only if that beats no change, makes no
+# corner's setup worse where it is below the margin, and leaves no hold miss that a delay
+# cell cannot mend. Then every hold miss whose setup slack can pay for it gets delay cells,
+# in rounds, one more in front of each pin still short (flow/targeted_repair.tcl).
 #
 # The stage starts from the repair's database and extraction as the Makefile keeps them
 # (5_6_repair_vt.odb and .spef), so it can run again without the repair. The new nets and
@@ -54,19 +54,24 @@ proc net_driver {net} {
   return ""
 }
 
-# The clock port that a clock net's tree reaches through buffers alone, or "" when a gate,
-# an inverter or anything else stands between
-proc ungated_root {net} {
+# The root of the tree that a clock net hangs from through buffers alone: the clock port, or
+# the clock gate whose output the buffers lead to; "" when an inverter or any other cell stands
+# between
+proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
+      return "port [[lindex [$net getBTerms] 0] getName]"
     }
     set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
     set inst [$driver getInst]
-    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      return "gate [$inst getName]"
+    }
+    if {![string match "BUF*" $master]} {
       return ""
     }
     set input [$inst findITerm A]
@@ -222,18 +227,19 @@ proc advance_late_launchers {} {
     set inst [sta::sta_to_db_inst $cell]
     set clock_iterm [$inst findITerm CLK]
     set clock_net [$clock_iterm getNet]
-    set root [ungated_root $clock_net]
+    set root [clock_root $clock_net]
     set before [launch_score $cell]
     set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
     if {$root eq ""} {
-      record [format "launch skew: %s left, its clock is gated or inverted (score %.1f ps)" $register $before]
+      record [format "launch skew: %s left, its clock passes an inverter or another cell (score %.1f ps)" $register $before]
       continue
     }
     set wanted [expr {($::launch_skew_margin - [pin_slacks $cell output slack_max]
                        + [pin_slacks $cell input slack_max] - $::launch_skew_input_reserve) / 2.0
                       + $::launch_skew_buffer_delay}]
     lassign [$inst getLocation] x y
-    # Buffers of the same ungated tree within reach that arrive earlier and feed no block,
+    # Buffers of the same tree below the same port or gate, within reach, that arrive earlier
+    # and feed no block,
     # their lead nearest the wanted one first
     set sources {}
     foreach other [$block getInsts] {
@@ -244,7 +250,7 @@ proc advance_late_launchers {} {
       if {$output eq "NULL"} continue
       set net [$output getNet]
       if {$net eq "NULL" || $net eq $clock_net || [$net getSigType] ne "CLOCK"} continue
-      if {[ungated_root $net] ne $root || [feeds_blocks $net]} continue
+      if {[clock_root $net] ne $root || [feeds_blocks $net]} continue
       if {[catch {get_pins [$other getName]/Y} source_pin] || ![llength $source_pin]} {
         error "launch skew: no timing pin for [$other getName]/Y"
       }

@@ -139,10 +139,10 @@ delay cell cannot mend, since their setup slack cannot pay for it.
 The hold misses after the skew were scan paths from the two registers (``u_config_regs.flag_count[8]``
 and ``g_tracker[3].u_tracker.open_row_number[1]`` shift inputs, with over 700 ps of setup), which
 one delay cell could not mend, so the stage adds cells in rounds, one more in front of each pin
-still short. 45 of the 62 cells mend the route's own misses, which the routed repair mends before
+still short. 45 of the 62 cells mend the route's own misses, which the routed repair works on before
 the stage runs. Setup -17.9 ps at SS is left on input ``cmd_data[4]``, which the routed repair's and
 the stage's Vt swaps work on.
 
 An earlier form of the stage crashed the tool (signal 11 in ``Path::vertex``) when it read the
-path ends of ``find_timing_paths`` after another timing query; the stage now reads every path end
+path ends of ``find_timing_paths`` with other queries between its reads; the stage now reads every path end
 before any other query and finds its registers by their output pins' slack.
