@@ -766,20 +766,26 @@ which the final stage reads at both levels, so it can run again without the repa
 stages and stamps are as they were.
 
 #. Find the registers whose output pins' setup slack is below the repair's margin, with a clock that
-   buffers alone lead to from the clock port.
-#. For each, try each of the six buffers of the same tree within 40 um, whose lead on the register's
+   buffers alone lead to from the clock port or from a clock gate.
+#. For each, try each of the six buffers of the same tree below the same port or gate within 40 um, whose lead on the register's
    clock is nearest the advance that balances launched and input slack, through a BUFx2, BUFx3 or
    BUFx4 beside the register. Buffers that feed a memory's or a pipe's clock pin are not used. Keep the
    try whose worse of launched slack (less the repair's margin) and input slack (less 20 ps for the new
    wires) is best, if it beats no change, makes no corner's setup worse below the margin and leaves no
    hold miss that a delay cell cannot mend.
-#. Mend the hold misses left by delay cells in rounds, one more in front of each pin still short.
+#. Mend every hold miss, the repair's own too, by delay cells in rounds, one more in front of each pin
+   still short.
 #. Legalize, route the changed nets in sessions of their own, extract, and run the repair's last Vt
    step, which writes the stage's database.
 
 On the route's database (trial T55 in run top_eighth_pass_trials) it moved pipe 0's and pipe 1's
 ``spare_valid`` clocks from 750.4 and 688.8 ps to 615.3 and 544.1 ps at SS, their launched paths from
 -86.6 and -32.1 ps to +90.7 and +120.9 ps, and 62 delay cells took hold from -79.6 to +4.2 ps at FF.
+On the routed repair's database (run top_eighth_pass_skew) it clocked five registers earlier, pipe 0's
+``spare_valid`` and four head registers of pipe 3's command buffer below their clock gate, and with 105
+delay cells read setup +3.5 ps at SS and hold +4.1 ps at FF before routing, against -97.8 ps and -42.9 ps.
+Its route was ended before it finished, so no routed extraction has timed it yet. A router session on
+the top takes 30 to 40 minutes for its first iteration however few nets it lays.
 
 Late kit update
 ---------------

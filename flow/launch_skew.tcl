@@ -17,7 +17,7 @@
 # those whose connections changed are routed in sessions of their own (flow/incremental_route.tcl),
 # the route is extracted, and the repair's last Vt step (flow/route_repair_vt.tcl) runs on it
 # and writes the stage's database, 5_6_repair.odb, which the final stage reads. With no
-# register to advance, the repair's database goes on unchanged.
+# register to advance and no hold miss to mend, the repair's database goes on unchanged.
 
 set ::env(CORNERS) {slow typical fast}
 source flow/load.tcl
@@ -326,15 +326,17 @@ set choices [advance_late_launchers]
 global_route -start_incremental -allow_congestion
 set count [apply_launch_skew $choices]
 record "launch skew: $count registers clocked earlier"
-if {!$count} {
+timing_summary "after launch skew"
+# The hold misses that the repair left are mended here too, with or without a new clock.
+set hold_cells [mend_hold]
+record "hold cells after launch skew: $hold_cells"
+if {!$count && !$hold_cells} {
   set file [open $out/reports/launch_skew.rpt w]
   puts $file [join $timing_record \n]
   close $file
   write_checkpoint 5_6_repair
   exit
 }
-timing_summary "after launch skew"
-record "hold cells after launch skew: [mend_hold]"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

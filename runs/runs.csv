@@ -136,3 +136,4 @@ top_eighth_pass_repair,ibc_top,repair,-81.8,-3735.8,-10.6,,,,"make ibc_top-repai
 top_eighth_pass_T54,ibc_top,route,-74.5,-3795.0,-10.6,,,,"trial of flow/launch_skew.tcl's procedures (no stage runs it) on top_eighth_pass_route's database and extraction, three corners, in a session of our own: unguarded, pipe 0's spare_valid hung on a line memory's clock feed net through a BUFx4 gave SS setup -30.0 ps but FF hold -27.1 ps; guarded against any corner's worst slack getting worse, the best try (clknet_leaf_121, BUFx3) gave SS setup -74.5 ps and unchanged hold; pipe 1's register had no better try among 22 sources; not taken"
 top_eighth_pass_T55,ibc_top,route,-17.9,-41.5,4.2,,,,"trial of flow/launch_skew.tcl's procedures as committed with the launch skew stage (sources among all buffers of the ungated clk tree within 40 um that feed no memory or pipe, delay cells in rounds) on top_eighth_pass_route's database and extraction, three corners, one thread, in a session of our own, 30 December: pipe 0's spare_valid hung from clknet_leaf_51_clk_buffered through a BUFx4 (clock 750.4 to 615.3 ps at SS; launched +90.7 ps, input +40.7 ps), pipe 1's from clknet_2_0_0_clk_buffered_regs through a BUFx3 (688.8 to 544.1 ps; +120.9 and +141.2 ps); hold then -85.7 ps at SS and -79.6 ps at FF on scan paths from the two registers, mended by 62 delay cells in rounds (45 of them for the route's own misses, which the repair works on first) to +5.1 ps at SS and +4.2 ps at FF; setup -17.9 ps at SS left on input cmd_data[4]; new nets timed without parasitics; not routed"
 top_eighth_pass_repair_second,ibc_top,repair,-97.8,-5418.5,-42.9,,7,,"make ibc_top-repair (flow and RTL as in commit b5a5fae) on top_eighth_pass_route, 30 December 01:05 to 04:38, route at 14 threads from 02:12, peak 35.9 GB: 64 cells (38 clock-pin buffers, 26 hold cells), 305 Vt swaps, 15,416 nets released off their access points; 65,288 markers after the first route iteration, 7 after the twentieth; on its own extraction setup -109.5 ps and hold -56.0 ps at SS, after its last Vt swaps setup -97.8 ps at SS (pipe 0's prefetch spare_valid; pipe 3 command-buffer head registers -37.3 ps), hold -31.7 ps at SS and -42.9 ps at FF, 584 slew misses; kept as 5_6_repair_vt for the launch skew stage; record runs/top_eighth_pass_repair_second.rst"
+top_eighth_pass_skew,ibc_top,skew,3.5,0.0,4.1,,,,"make ibc_top-skew (flow/launch_skew.tcl of commit d3bcb4f) on top_eighth_pass_repair_second, 30 December from 04:48, at 8 threads and its route at 14: 5 registers clocked earlier (pipe 0's prefetch spare_valid 765.4 to 624.4 ps at SS; four head registers of pipe 3's command buffer, below their clock gate), 105 delay cells; before its route, new nets without parasitics, setup +3.5 ps at SS, hold +7.0 ps at SS and +4.1 ps at FF; 190 nets to route: attempt 1 stopped on DRT-1231 (a shift-enable pin) after 34 min, attempt 2 left 668 markers after its first iteration (37 min); ended by the session's landing in its second iteration, no database written; record runs/top_eighth_pass_repair_second.rst"

@@ -55,3 +55,38 @@ fast corners):
 The clock-pin buffers, which the pipe needed for its clock-pin slew, cost the top about 30 ps of
 setup and 40 ps of hold where they stand. The launch skew stage after the repair (``flow/launch_skew.tcl``)
 takes this database as its input.
+
+The launch skew stage on the repaired database (run top_eighth_pass_skew)
+--------------------------------------------------------------------------
+
+``make ibc_top-skew`` (``flow/launch_skew.tcl`` as in commit d3bcb4f) ran on this database from
+04:48. Its first form (commit d88de59) drew sources only below the clock port, left the four
+command-buffer head registers, whose clock passes a clock gate, and was ended by hand at 04:48 after
+its choices; the stage now also takes a register below a gate, with sources below the same gate.
+Its choices and its timing before the route, with the new nets timed without parasitics:
+
+.. code-block:: text
+
+   register                                           source net                                   buffer  clock at SS
+   pipe 0 prefetch spare_valid                        delaynet_57_clk                              BUFx4   765.4 -> 624.4 ps
+   pipe 3 command buffer head_part[17]                clock_slew_net_3537932                       BUFx3   724.8 -> 723.7 ps
+   pipe 3 command buffer head_part[2], [3], [6]       clknet_0_ of the slice's head_clk            BUFx4, BUFx3, BUFx4   687 -> 553 to 563 ps
+
+   after launch skew    slow     setup WNS     3.5 TNS       0.0  hold WNS   -89.7 TNS   -194.9
+   after launch skew    fast     setup WNS   138.2 TNS       0.0  hold WNS  -105.2 TNS   -527.6
+   hold cells after launch skew: 105
+   after hold cells     slow     setup WNS     3.5 TNS       0.0  hold WNS     7.0 TNS      0.0
+   after hold cells     typical  setup WNS   100.0 TNS       0.0  hold WNS     6.3 TNS      0.0
+   after hold cells     fast     setup WNS   138.2 TNS       0.0  hold WNS     4.1 TNS      0.0
+   launch skew: 110 cells added, 0 moved or resized; wires of 80 nets taken out
+   nets without wires before the route: 190
+
+75 tries were timed. Its route of the 190 nets took a whole router session: the first attempt
+(04:53 to 05:27) stopped in its first iteration on a scan flop's shift-enable pin without an access
+point (DRT-1231), whose net the stage took out; the second attempt's first iteration took 37 minutes
+for 668 markers, and its second iteration was running when the session's landing ended the run. No launch-skew database was written, and nothing here was timed on a routed extraction of
+the new nets.
+
+A router session on the top costs about 30 to 40 minutes in its first iteration however few nets it
+lays, so the stage's route, extraction and Vt step need about an hour and a half. The form of the
+stage committed after this run also mends the repair's hold misses when no register is advanced.

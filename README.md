@@ -30,17 +30,17 @@ Closed:
   differ (`make power-sources-check`).
 
 Open:
-- `ibc_top` has no clean route. The eighth pass, built on the signed-off fifth-pass pipe's
-  views, routed in detail to 75 markers on 11 nets (the seventh pass left 1,005), and reads setup
-  -86.6 ps at SS, hold -10.6 ps at SS and -6.4 ps at FF, and 605 slew misses against 1,142 (run
-  `top_eighth_pass_route`). 161 of the 172 setup misses leave one register, pipe 0's prefetch
-  buffer's `spare_valid`, whose clock arrives 63 to 88 ps after the registers it feeds while its
-  own input has 197.8 ps to spare; the routed repair's Vt swaps take it only to -81.8 ps, and the
-  repair has no step that clocks such a register earlier. A stage after it does now: launch skew
-  (`flow/launch_skew.tcl`, `make ibc_top-skew`), which on the route's database took pipe 0's and pipe 1's
-  prefetch `spare_valid` clocks about 140 ps earlier and setup to -17.9 ps at SS, on an input port,
-  with hold mended to +4.2 ps at FF (trial T55 in run `top_eighth_pass_trials`, not routed). The
-  repair (run `top_eighth_pass_repair_second`) is running; no repaired database exists yet.
+- `ibc_top` is not signed off and has no final database. The eighth pass, built on the signed-off
+  fifth-pass pipe's views, routed in detail to 75 markers (run `top_eighth_pass_route`), and the
+  routed repair ran to its end with 7 markers (run `top_eighth_pass_repair_second`), but left setup
+  -97.8 ps at SS and hold -42.9 ps at FF: pipe 0's prefetch buffer's `spare_valid` is clocked about
+  90 ps after the registers it feeds, and the repair's clock-pin buffers clock four head registers
+  of pipe 3's command buffer later. A new stage after the repair, launch skew
+  (`flow/launch_skew.tcl`, `make ibc_top-skew`), clocks such registers earlier from an earlier
+  point of their tree and mends hold with delay cells in rounds; on the repaired database it read
+  setup +3.5 ps at SS and hold +4.1 ps at FF before routing its 190 nets, with the new nets timed
+  without parasitics (run `top_eighth_pass_skew`). Its route was ended by the landing in its
+  second iteration; no routed result exists, and nothing is timed on a routed extraction yet.
 - An early top run on `make BLOCK_VIEWS=abstract` takes the placed pipe's Liberty, which has
   ideal clocks and none of the pipe's internal latency, and misleads the top's tree (trial T52 in
   `runs.csv`). An abstract written from the pipe's clock-tree database (`DATABASE=... flow/abstract.tcl`)
@@ -80,7 +80,7 @@ items with their history.
 | Clock-pin slew at TT, pipe | 60 ps | 45.7 ps | `signoff_pipe_fifth_pass` |
 | Routing, DRC, LVS, pipe | clean | clean | `signoff_pipe_fifth_pass` |
 | Power, pipe at TT | none set | 77.0 mW (60.1 mW in the banks) | `signoff_pipe_fifth_pass` |
-| Setup and hold after routing, top | 0 | setup -86.6 ps at SS, hold -10.6 ps at SS and -6.4 ps at FF, the eighth pass's route before its repair, on the route's own extraction (no sign-off run); the seventh pass's route read -24.9 ps and -18.3 ps in a probe sign-off | `top_eighth_pass_route`; `signoff_top_seventh_route` (probe) |
+| Setup and hold after routing, top | 0 | setup -97.8 ps at SS, hold -31.7 ps at SS and -42.9 ps at FF after the eighth pass's routed repair, on its own extraction (no sign-off run); the route before it read -86.6 ps, -10.6 ps and -6.4 ps; the seventh pass's route read -24.9 ps and -18.3 ps in a probe sign-off | `top_eighth_pass_repair_second`, `top_eighth_pass_route`; `signoff_top_seventh_route` (probe) |
 | Routing, DRC, LVS, top | clean | 75 router markers on 11 nets after twelve iterations (eighth pass; DRC and LVS not run on it); the seventh pass's route: 1,005 markers, 233 DRC markers on 324 of 1,620 windows, 125 shorts | `top_eighth_pass_route`; `top_seventh_pass_route`, `signoff_top_seventh_route` (probe) |
 | Static IR drop, top | 2.4% | VDD 1.55%, VSS 1.56% on the seventh pass's route with the second grid | `signoff_top_seventh_route` (probe) |
 | Clock-pin slew at TT, top | 60 ps | 155.0 ps (70 of 12,518 pins), before the routed repair's clock-pin buffers | `signoff_top_seventh_route` (probe) |
